@@ -1,0 +1,253 @@
+Ulva-TKA interface
+==================
+
+This document says what you see at the ports and registers of ``ulva_tka``.
+The arithmetic behind the results is in the Ulva-TKA specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 0.9375 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``q_valid``, ``q_ready``, ``q_data``
+     - in, out, in
+     - 1, 1, 128
+     - ``clk``
+     - query stream
+   * - ``win_valid``, ``win_ready``, ``win_addr``, ``win_data``
+     - in, out, in, in
+     - 1, 1, 11, 256
+     - ``clk``
+     - window write stream
+   * - ``res_valid``, ``res_ready``, ``res_data``, ``res_side``
+     - out, in, out, out
+     - 1, 1, 256, 64
+     - ``clk``
+     - result stream
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1, 1, 1
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - ``pclk``
+     - APB3 address and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - APB3 response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``clk``, ``pclk``
+     - scan chains (chain 0 on ``pclk``)
+
+Every stream port is registered next to its pin. A handshake transfers a beat
+on a rising ``clk`` edge at which both valid and ready are high. ``q_ready``,
+``win_ready`` and ``res_valid`` are driven by registers and change only on
+rising ``clk`` edges. A valid may rise without waiting for ready, and must
+stay high with stable data until the beat transfers.
+
+Query stream
+------------
+
+A group is 18 beats of 128 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Contents
+   * - 0
+     - header: bit 0 is set on the last group of its window, bits 127 to 1 are reserved (write 0, ignored)
+   * - 1
+     - head sketches: head ``h`` in bits ``32h+31:32h``, channel ``c`` in bits ``4c+3:4c`` of that word
+   * - 2 + 4h + b
+     - dimensions ``16b`` to ``16b+15`` of head ``h``, dimension ``16b+i`` in byte ``i`` (FP8 E4M3)
+
+The engine has four group slots. A group takes a slot at its header beat, and
+the slot is free again once the group has been ranked and its last query row
+has been read. ``q_ready`` is low while all four slots are taken and the next
+beat would be a header. Groups are computed and their results leave in the
+order in which their headers arrived.
+
+Window stream
+-------------
+
+A window load is 1,056 beats, one for each address from 0 to 1055, in any
+order. ``win_addr`` 0 to 1023 is a KV row: key ``win_addr[9:2]``, part
+``win_addr[1:0]`` (0 and 1 for K dimensions 0 to 31 and 32 to 63, 2 and 3
+for V). 1024 to 1055 is sketch row ``win_addr - 1024``, holding keys ``8r``
+to ``8r+7`` with key ``k`` in bits ``32(k mod 8)+31:32(k mod 8)``. KV row
+dimension ``d`` is byte ``d mod 32``.
+
+A load ends after 1,024 KV beats and 32 sketch beats have been accepted, and
+the next beat starts the next load. Loads are numbered from 0 after reset.
+An address from 1056 to 2047 is accepted, discarded, not counted, and sets
+``EVENTS.bad_address``. If a load writes one address twice and leaves
+another unwritten, the window's contents are undefined.
+
+With the engine free, ``win_ready`` stays high and a load takes 1,056
+cycles.
+
+Window binding
+~~~~~~~~~~~~~~
+
+Groups belong to windows in order: the groups up to and including the first
+one whose header has bit 0 set belong to window 0, the next run to window 1,
+and so on. Load ``n`` carries window ``n``. The binding is fixed by the query
+stream alone, so the relative timing of the two streams never changes a
+result.
+
+* A group is ranked once all 32 sketch rows of its window are in, and enters
+  the full-precision path once all 1,024 KV rows of its window are in. A
+  group that arrives before its window's load waits.
+* A KV beat of load ``n+1`` is held (``win_ready`` low) until the last group
+  of window ``n`` has finished its KV reads.
+* A sketch beat of load ``n`` is held until the last group of window ``n-2``
+  has been ranked.
+* A held beat holds every beat behind it. Send a load's sketch rows first, so
+  that its groups can be ranked while the previous window's groups finish.
+
+Result stream
+-------------
+
+Each head gives four beats. Beat ``b`` carries output dimensions ``16b`` to
+``16b+15``, dimension ``16b+i`` as BF16 in bits ``16i+15:16i`` of
+``res_data``. ``res_side`` carries the head's FP32 sum in bits 63 to 32 and
+its FP32 max in bits 31 to 0, the same on all four beats. Beats leave in
+group order, then head order 0 to 3, then beat order. When ``res_ready`` is
+low, the result buffer fills and then the engine stops without losing data.
+
+Registers
+---------
+
+The registers are reached over APB3 on ``pclk``. Each access crosses to the
+core clock and back, so it takes several ``pclk`` cycles with ``apb_pready``
+low. Addresses are byte addresses of 32-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x544B4101
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - bits 3:0 group slots taken (one bit a slot), bit 4 KV banks hold a complete window, bits 6:5 sketch slots complete, bit 7 engine busy
+   * - 0x008
+     - ``EVENTS``
+     - W1C
+     - bit 0 ``load_done``, bit 1 ``group_done``, bit 2 ``bad_address``
+   * - 0x00C
+     - ``SCRATCH``
+     - RW
+     - 32 bits with no effect
+   * - 0x010
+     - ``GROUPS``
+     - RO
+     - groups whose last result beat has left, wrapping
+   * - 0x014
+     - ``LOADS``
+     - RO
+     - window loads completed, wrapping
+   * - 0x018
+     - ``CONFLICTS``
+     - RO
+     - cycles in which the K and V streams wanted the same bank
+   * - 0x01C
+     - ``STALLS``
+     - RO
+     - cycles in which QK or PV waited for a row during a group
+
+All registers reset to 0 except ``ID``. An ``EVENTS`` bit is set by its event
+and cleared by writing 1 to it. An event in the same cycle as the clear of
+its bit leaves the bit set.
+
+An access ends with ``apb_pslverr`` high, and has no effect, when the address
+is not in the table or not word aligned, when it writes a read-only
+register, or when the core is in reset. A read that ends in an error returns
+0.
+
+Resets
+------
+
+Each reset is synchronized in its own domain, on assertion and on release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 40 ns
+     - the core, streams and core registers; APB accesses meanwhile end with ``apb_pslverr``
+   * - ``presetn``
+     - 40 ns
+     - the APB slave only; ``apb_pready`` is low meanwhile, and the streams go on
+
+When ``rst_n`` falls, ``q_ready``, ``win_ready`` and ``res_valid`` go low on
+a rising ``clk`` edge within four edges, and the rest of the core is reset on
+the next edge. A beat that transferred before that is discarded with
+everything else in the engine. The ports stay low while ``rst_n`` is low.
+After ``rst_n`` rises, ``q_ready`` and ``win_ready`` rise within eight ``clk``
+cycles, and a beat offered in the first cycle after release is taken then.
+Loads and windows count from 0 again, and the first group after reset belongs
+to window 0.
+
+``presetn`` alone ends any APB access in progress without a response and
+leaves every core register and stream as it was. An access in the first
+``pclk`` cycle after ``presetn`` rises completes normally. ``rst_n`` alone
+during an APB access to a core register ends that access with
+``apb_pslverr``. A write that ends with ``apb_pslverr`` has not been
+performed, and a write that ends without it has been performed exactly once.
+
+Test mode
+---------
+
+In functional use ``scan_en`` and ``test_mode`` are 0. With ``test_mode``
+high the resets come straight from the pins, and with ``scan_en`` high every
+clock gate is open and the scan chains shift. Chain 0 holds the ``pclk``
+registers and chains 1 to 15 the ``clk`` registers. The reset synchronizers'
+first stages and the clock-crossing synchronizers are not on the chains.

@@ -1,0 +1,447 @@
+Ulva-TKA specification
+======================
+
+Ulva-TKA is the sparse-attention top-k engine of the edge inference
+accelerator. It holds one window of 256 keys and values, ranks the keys of
+each grouped-query attention group against the group's four query heads with
+a low-precision sketch, and then computes exact attention for each head over
+its 16 best keys. It is hardened as one flat ASAP7 block, ``ulva_tka``, with
+a 1.0667 GHz core clock (0.9375 ns), about 50,000 standard cells and seven
+SRAM macros.
+
+What is seen at the ports and registers, including every case where two
+requests meet on one slot, row, bank or register, is in the Ulva-TKA
+interface document. This document gives the arithmetic, the memory maps,
+the pipeline, the units and the physical plan.
+
+Data flow
+---------
+
+A group arrives on the query stream as 18 beats and is written into one of
+four group slots. The sketch estimator reads the window's sketches and scores
+W keys a cycle against one head, moving to the next head every cycle. The
+sorter sorts each set of W scores and merges it into that head's running
+top-16 list. Each finished list goes to the gather scheduler, which reads the
+K and V rows of the selected keys from the four KV banks. The QK and softmax
+unit turns a head's 16 keys into 16 weights, and the PV unit sums the
+weighted V rows into 64 BF16 outputs, which leave on the result stream with
+the head's FP32 max and sum.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instance
+     - Clock branch
+   * - Sketch estimator
+     - ``tka_estimator``
+     - ``u_estimator``
+     - ``clk_est`` (with ``u_sketch_ram``)
+   * - Sorter
+     - ``tka_sorter``
+     - ``u_sorter``
+     - ``clk_sort``
+   * - Gather scheduler
+     - ``tka_gather``
+     - ``u_gather``
+     - ``clk_gather`` (with ``u_kv_bank0`` to ``u_kv_bank3``)
+   * - QK and softmax
+     - ``tka_qk``
+     - ``u_qk``
+     - ``clk_qk`` (with the query RAMs' read clock)
+   * - PV
+     - ``tka_pv``
+     - ``u_pv``
+     - ``clk_pv``
+   * - Control
+     - ``tka_control``
+     - ``u_control``
+     - ``clk`` ungated, and ``pclk``
+
+W is the top-level parameter ``KEYS_PER_CYCLE``. A bitonic network needs a
+power of two, so W is 4 or 8. The value chosen at trial synthesis is recorded
+in the run records.
+
+Number formats
+--------------
+
+FP8 E4M3
+~~~~~~~~
+
+A byte ``s.eeee.mmm`` has exponent bias 7 and no infinity. The codes
+``0x7F`` and ``0xFF`` are NaN. Every other code is decoded exactly into a
+signed integer in units of 2\ :sup:`-9`:
+
+* significand ``sig = m`` when ``e = 0`` and ``sig = 8 + m`` otherwise (4 bits),
+* shift ``sh = max(e, 1) - 1`` (0 to 14),
+* magnitude ``sig << sh``, which is at most 229,376 (448.0), and the sign from ``s``.
+
+Both zero codes decode to 0. Subnormals need no special case.
+
+Sketches and estimator scores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sketch is eight INT4 two's complement channels (channel ``c`` in bits
+``4c+3:4c`` of a 32-bit word). The score of key ``j`` against head ``h`` is
+the exact dot product of the head's and the key's sketches, an 11-bit two's
+complement value from -448 to 512.
+
+A sort lane is 20 bits: a valid bit, the score and the 8-bit key index. Lane
+``a`` ranks above lane ``b`` when ``a`` is valid and ``b`` is not, or both
+are valid and ``a`` has the higher score, or the scores are equal and ``a``
+has the lower key index. This is a total order on valid lanes, so the top-16
+list of a head is unique. In hardware the order is the unsigned comparison of
+``{valid, score ^ 0x400, ~index}``.
+
+QK scores
+~~~~~~~~~
+
+For key ``j`` of head ``h``, the product of query and key dimension ``d`` is
+``q_d * k_d`` in units of 2\ :sup:`-18`. The 64 products are summed exactly
+into a 44-bit two's complement integer ``acc``. The score is
+``acc * 2^-21`` (the sum scaled by 1/8), rounded once to FP32 with round to
+nearest, ties to even. Zero gives +0.0 (``0x00000000``). Since
+``|acc| < 2^43``, every score lies between 2\ :sup:`-21` and 2\ :sup:`22` in
+magnitude and is a normal FP32 number. If any of the 128 bytes is NaN, the
+score is NaN.
+
+Because rounding keeps at least 2\ :sup:`-21` resolution, every rounded
+score is an exact multiple of 2\ :sup:`-21`. The softmax works on the rounded
+scores as 45-bit fixed-point values with that resolution.
+
+Softmax
+~~~~~~~
+
+The head's max ``m`` is the largest of its 16 rounded scores. For each key,
+``d = m - s`` is exact and non-negative. Its exponential ``e = exp(-d)`` is
+computed in unsigned fixed point by this table and polynomial, with all
+shifts truncating:
+
+#. If ``d >= 32``, ``e = 0``. Otherwise ``dq = floor(d * 2^18)`` (23 bits).
+#. ``t = (dq * 1512775) >> 20``, where 1,512,775 is log2(e) in units of
+   2\ :sup:`-20`. ``t`` has 18 fraction bits: ``n = t >> 18`` and
+   ``f = t & 0x3FFFF``.
+#. If ``n >= 24``, ``e = 0``.
+#. ``i = f >> 13`` (5 bits) and ``r = f & 0x1FFF`` (13 bits).
+#. ``p = 2^36 - 181704 * r + ((62974 * r * r) >> 18)``, the polynomial
+   1 - ln2·x + (ln2·x)\ :sup:`2`/2 with ``x = r * 2^-18``, in units of
+   2\ :sup:`-36`.
+#. ``e = ((T[i] * p) >> 36) >> n``, where ``T[i] = round(2^(-i/32) * 2^23)``.
+
+``e`` is UQ1.23 (24 bits). The maximum key gives exactly 1.0
+(``0x800000``). The table is:
+
+.. code-block:: text
+
+   T[0..7]   = 0x800000 0x7D41D9 0x7A92BF 0x77F25D 0x756063 0x72DC83 0x70666F 0x6DFDDC
+   T[8..15]  = 0x6BA27E 0x69540F 0x671246 0x64DCDF 0x62B395 0x609626 0x5E8452 0x5C7DD8
+   T[16..23] = 0x5A827A 0x5891FB 0x56AC1F 0x54D0AD 0x52FF6B 0x513822 0x4F7A99 0x4DC69D
+   T[24..31] = 0x4C1BF8 0x4A7A78 0x48E1EA 0x47521D 0x45CAE1 0x444C07 0x42D562 0x4166C3
+
+Against exp(-d) the result is within 7.4·10\ :sup:`-6` (measured by the
+model's format check over 300,000 random arguments).
+
+The head sum ``S`` is the exact sum of the 16 exponentials, UQ5.23 in 28
+bits, at least 2\ :sup:`23`. It is reported as FP32, ``S * 2^-23`` rounded to
+nearest even.
+
+Each weight is ``w = exp / S`` rounded to UQ1.15 with ties to even:
+``q = floor(e * 2^15 / S)`` with remainder ``rem``, and ``w = q + 1`` when
+``2 * rem > S`` or when ``2 * rem = S`` and ``q`` is odd, else ``w = q``.
+The largest weight is 2\ :sup:`15` (1.0).
+
+PV and outputs
+~~~~~~~~~~~~~~
+
+Output dimension ``d`` is the exact sum of ``w_i * v_{i,d}`` over the 16
+keys, a 38-bit two's complement integer in units of 2\ :sup:`-24`. It is
+rounded to BF16 with round to nearest, ties to even. Zero gives +0.0
+(``0x0000``). BF16 has the range, so no output overflows or is subnormal.
+
+NaN and zero cases
+~~~~~~~~~~~~~~~~~~
+
+* A NaN score makes the whole head NaN: the max and the sum are
+  ``0x7FC00000`` and all 64 outputs are ``0x7FC0``.
+* Otherwise a NaN value byte at dimension ``d`` of any of the 16 keys makes
+  output ``d`` ``0x7FC0``, whatever the key's weight.
+* A head whose scores are all zero (for example an all-zero query) has max
+  +0.0, every exponential 1.0, sum 16.0 and every weight 2,048 (1/16), so
+  each output is the mean of the 16 value rows.
+* Negative zero inputs decode to 0 and never appear in results.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Contents
+   * - ``u_kv_bank0`` to ``u_kv_bank3``
+     - ``fakeram7_256x256``
+     - 256 x 256
+     - key ``j`` in bank ``j mod 4``, row ``(j div 4) * 4 + part``
+   * - ``u_sketch_ram``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - two window slots of 32 rows, eight keys a row
+   * - ``u_query_ram0``, ``u_query_ram1``
+     - ``fakeregfile_64x64``
+     - 64 x 64
+     - row ``{group slot, head, block}``
+
+KV rows. Parts 0 and 1 hold K dimensions 0 to 31 and 32 to 63, parts 2 and 3
+hold V dimensions 0 to 31 and 32 to 63. Dimension ``d`` of a row is byte
+``d mod 32`` (bits ``8(d mod 32)+7`` to ``8(d mod 32)``).
+
+Sketch rows. Row ``32 * slot + r`` holds keys ``8r`` to ``8r+7``, key ``k``
+in bits ``32(k mod 8)+31`` to ``32(k mod 8)``.
+
+Query rows. Row ``16 * slot + 4 * head + block`` holds dimensions ``16b`` to
+``16b+15`` of the head's query. ``u_query_ram0`` holds the first eight of
+those bytes and ``u_query_ram1`` the last eight, so one read of the pair gives
+16 dimensions.
+
+The macros' read data is valid in the cycle after the read and is not held
+(the kit's model drives X when ``ce_in`` is low), so every read is captured
+in a register in the cycle after the read. Each macro has a single typical
+timing view, so timing and power figures that rest on it are estimates.
+
+Pipeline
+--------
+
+Ranking
+~~~~~~~
+
+Each sketch read serves four consecutive cycles, one for each head in the
+order 0, 1, 2, 3. At W = 8 a read returns a whole row (eight keys); at W = 4
+a row is read twice and each read serves one half. A group's ranking takes
+exactly 1,024/W cycles, and the sketch macro's port is free in three cycles
+of every four for window writes.
+
+Counting the cycle of a sketch read as R, the stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register loaded at the end of cycle
+     - Stage
+   * - R + 1
+     - sketch row register
+   * - R + 2 to R + 5
+     - scores for heads 0 to 3 (products and adder trees, one stage)
+   * - three stages
+     - bitonic sort of W lanes (two compare levels a stage; two stages at W = 4)
+   * - four stages
+     - merge into the head's list
+
+At W = 8 the list of head 3 from the last read is valid in cycle R + 13,
+against the requirement of at most 14 cycles. The merge keeps the four heads'
+lists in a ring of four stages, so each list re-enters the first stage in
+exactly the cycle in which its head's next W scores arrive. Merging a set
+takes four cycles by construction. The ring compares the W sorted scores,
+reversed, with the last W entries of the list, keeps the better of each pair,
+and sorts the resulting bitonic sequence of 16 in four compare levels. A
+head's list leaves the ring as its last merge completes, and the next group's
+first set enters that ring slot with an empty list, so groups are ranked back
+to back. RTL assertions check the four-cycle loop and the 14-cycle limit.
+
+Full precision
+~~~~~~~~~~~~~~
+
+The full-precision path works in head slots of 64 cycles. QK takes a key in
+four cycles, 16 dimensions a cycle, matching one read of the query RAM pair.
+The softmax of a head starts when its last score is rounded and takes at most
+32 cycles, while QK works on the next head. The weights, max and sum have two
+banks, one written by the softmax and one read by PV. PV processes dimensions
+0 to 31 from the V rows of part 2 of the 16 keys (two cycles a key), then
+dimensions 32 to 63 from part 3, with 32 accumulators, in 64 cycles a head.
+Without bank conflicts a group completes every 256 cycles.
+
+The K stream reads both K rows of a key in consecutive cycles, and the V
+stream reads one V row every two cycles. When both streams want one bank in
+one cycle, the stream that loses takes the next unread key of its head that
+lies in a free bank (the V stream at a row boundary, the K stream only at a
+key boundary). A stream stalls only when its prefetch buffer of two rows runs
+dry. All sums are exact, so the order of keys within a head never changes a
+result.
+
+Unit interfaces
+---------------
+
+Every unit is clocked by its own branch and reset by ``rst_core``
+(synchronous, active high). A unit's ``busy`` output is a register that is
+high whenever it holds work that must advance without a new input, including
+a valid output not yet taken. Control opens a branch's clock gate for the
+unit's own ``busy``, for the ``busy`` of the unit that feeds it, for every
+write that control makes into the branch, and throughout reset.
+
+Handshakes named ``valid``/``ready`` transfer on a cycle in which both are
+high. Pulses are one cycle wide.
+
+.. list-table:: Control to estimator and gather
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sk_we``, ``sk_slot``, ``sk_data``
+     - 1, 2, 128
+     - write the four head sketches of a group slot (query beat 1)
+   * - ``rank_start``
+     - 1
+     - pulse: start ranking a group; only while ``est_ready`` and ``gather_free``
+   * - ``rank_slot``, ``rank_wslot``, ``rank_glast``
+     - 2, 1, 1
+     - group slot, sketch window slot, last group of its window
+   * - ``est_ready``
+     - 1
+     - estimator can take ``rank_start`` this cycle (back to back without a gap)
+   * - ``est_done``, ``est_done_slot``, ``est_done_glast``
+     - 1, 2, 1
+     - pulse after the last scoring cycle of a group (its sketches are free)
+   * - ``gather_free``
+     - 1
+     - the gather scheduler has a list buffer that no started group holds
+
+.. list-table:: Estimator to sorter
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``est_valid``
+     - 1
+     - a set of W scores for one head
+   * - ``est_head``, ``est_slot``
+     - 2, 2
+     - head and group slot
+   * - ``est_scores``
+     - 11W
+     - lane ``i`` in bits ``11i+10:11i``
+   * - ``est_keybase``
+     - 8
+     - key index of lane 0; lane ``i`` is key ``est_keybase + i``
+   * - ``est_first``, ``est_last``, ``est_glast``
+     - 1, 1, 1
+     - first and last set of this head for the group, last group of window
+
+.. list-table:: Sorter to gather
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``lst_valid``
+     - 1
+     - a finished top-16 list; always accepted
+   * - ``lst_head``, ``lst_slot``, ``lst_glast``
+     - 2, 2, 1
+     - head, group slot, last group of window
+   * - ``lst_keys``
+     - 128
+     - key index of rank ``k`` in bits ``8k+7:8k`` (rank 0 is the best)
+
+.. list-table:: Gather to QK (K stream) and PV (V stream)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``k_valid``, ``k_ready``
+     - 1, 1
+     - one K row
+   * - ``k_data``, ``k_part``
+     - 256, 1
+     - the row and its part (0 for dimensions 0 to 31)
+   * - ``k_pos``, ``k_head``, ``k_slot``, ``k_last``
+     - 4, 2, 2, 1
+     - rank of the key in its list, head, group slot, last row of the head
+   * - ``v_valid``, ``v_ready``
+     - 1, 1
+     - one V row
+   * - ``v_data``, ``v_half``, ``v_pos``, ``v_last``
+     - 256, 1, 4, 1
+     - the row, 0 for dimensions 0 to 31, rank of the key, last row of the head
+
+Part 0 of a key is followed directly by part 1 of the same key on the K
+stream. On the V stream, all 16 rows of half 0 of a head come before any row
+of half 1.
+
+.. list-table:: QK to PV (weight bank)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``wb_valid``
+     - 1
+     - the oldest full bank is ready for PV
+   * - ``wb_weights``
+     - 256
+     - weight of rank ``k`` in bits ``16k+15:16k``
+   * - ``wb_max``, ``wb_sum``, ``wb_nan``
+     - 32, 32, 1
+     - the head's FP32 max and sum, and its NaN flag
+   * - ``wb_release``
+     - 1
+     - pulse from PV: the bank is no longer needed
+
+.. list-table:: Other unit signals
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``kv_loaded``
+     - control, gather
+     - pulse: the 1,024 KV rows of a load are in
+   * - ``kv_release``
+     - gather, control
+     - pulse: the last group of the resident window has finished its V reads
+   * - ``qk_slot_done``, ``qk_slot``
+     - QK, control
+     - pulse: QK has read the last query row of a group slot
+   * - ``pv_group_done``
+     - PV, control
+     - pulse: the last result beat of a group was taken
+   * - ``cnt_conflict``, ``cnt_stall``
+     - gather, control
+     - pulses for the conflict and stall counters
+   * - ``*_busy``
+     - each unit, control
+     - work in flight
+   * - ``en_est`` to ``en_pv``
+     - control, clock gates
+     - the branch enables, each a register
+
+Floorplan and clocking
+----------------------
+
+The die is a rectangle of 1.2:1 (width to height) sized for 46% utilization,
+where utilization counts standard cells and macros over the core. The
+macros take 13,196 um\ :sup:`2` (four 2,793, one 1,556 and two 234). With the
+cell area of trial synthesis, the outline is fixed at RTL freeze and stated
+here then.
+
+The four KV banks form a spine at the center, flush with the north edge.
+Banks 0 and 1 are stacked in a west column (MY, pins facing east) and banks 2
+and 3 in an east column (R0, pins facing west), with a channel of about
+35 um between them for the write bus and the read multiplexers. The query
+macros sit at the west edge (MY, pins east) beside the query pins, with the
+QK unit east of them. Control and the APB slave are at the south-west. The
+sketch macro is at the north-east corner (R0, pins west) with the estimator
+beside it and the sorter between the estimator and the spine. PV fills the
+south-east, next to the result pins.
+
+Signals use M1 to M7. M8 and M9 carry only power: M1 and M2 rails, M5 and
+M6 straps, and an M8 and M9 mesh with the supply pins on M9.
+
+The ``clk`` tree starts at the south-center pin. One clock gate for each
+unit sits near the root. Control, the register crossing, stream ingest and
+the enables run on the ungated branch, with the query macros' write clock.
+Synthesis adds gates below these for enabled register banks.
