@@ -115,11 +115,12 @@ for V). 1024 to 1055 is sketch row ``win_addr - 1024``, holding keys ``8r``
 to ``8r+7`` with key ``k`` in bits ``32(k mod 8)+31:32(k mod 8)``. KV row
 dimension ``d`` is byte ``d mod 32``.
 
-A load ends after 1,024 KV beats and 32 sketch beats have been accepted, and
-the next beat starts the next load. Loads are numbered from 0 after reset.
-An address from 1056 to 2047 is accepted, discarded, not counted, and sets
-``EVENTS.bad_address``. If a load writes one address twice and leaves
-another unwritten, the window's contents are undefined.
+A load ends after 1,056 beats with addresses below 1056 have been accepted,
+and the next such beat starts the next load. Loads are numbered from 0 after
+reset. An address from 1056 to 2047 is accepted, discarded, not counted, and
+sets ``EVENTS.bad_address``. If a load writes one address twice and leaves
+another unwritten, the window's contents and the results of its groups are
+undefined.
 
 With the engine free, ``win_ready`` stays high and a load takes 1,056
 cycles.

@@ -139,8 +139,9 @@ shifts truncating:
    T[16..23] = 0x5A827A 0x5891FB 0x56AC1F 0x54D0AD 0x52FF6B 0x513822 0x4F7A99 0x4DC69D
    T[24..31] = 0x4C1BF8 0x4A7A78 0x48E1EA 0x47521D 0x45CAE1 0x444C07 0x42D562 0x4166C3
 
-Against exp(-d) the result is within 7.4·10\ :sup:`-6` (measured by the
-model's format check over 300,000 random arguments).
+Against exp(-d) the result is within 7.6·10\ :sup:`-6`. The worst case,
+7.53·10\ :sup:`-6` at ``dq = 5654``, was found by the model's format check,
+which evaluates every value of ``dq``.
 
 The head sum ``S`` is the exact sum of the 16 exponentials, UQ5.23 in 28
 bits, at least 2\ :sup:`23`. It is reported as FP32, ``S * 2^-23`` rounded to
@@ -163,7 +164,8 @@ NaN and zero cases
 ~~~~~~~~~~~~~~~~~~
 
 * A NaN score makes the whole head NaN: the max and the sum are
-  ``0x7FC00000`` and all 64 outputs are ``0x7FC0``.
+  ``0x7FC00000`` and all 64 outputs are ``0x7FC0``. The head's exponentials
+  and weights are then not defined and never reach a port.
 * Otherwise a NaN value byte at dimension ``d`` of any of the 16 keys makes
   output ``d`` ``0x7FC0``, whatever the key's weight.
 * A head whose scores are all zero (for example an all-zero query) has max

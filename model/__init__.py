@@ -1,0 +1,1 @@
+# Ulva-TKA reference model
