@@ -1,0 +1,107 @@
+# Ulva-TKA build
+
+BUILD_DIR ?= build/flow
+KEYS_PER_CYCLE ?= 4
+THREADS ?= 8
+RTL_DIR ?= rtl
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+LAYOUT_DIR := $(BUILD_DIR)/layout
+RESULTS := $(LAYOUT_DIR)/results/asap7/ulva_tka/base
+REPORTS := $(LAYOUT_DIR)/reports/asap7/ulva_tka/base
+STAMPS := $(BUILD_DIR)/stamps
+
+include tools/tools.mk
+
+LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+RTL := $(sort $(wildcard $(RTL_DIR)/*.v))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SYNTH_SCRIPTS := $(sort $(wildcard tools/synth*.tcl)) tools/synchronizers.tcl
+FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl \
+	flow/export.tcl
+PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/stitch.tcl flow/resize.tcl flow/place.tcl flow/export.tcl
+
+.PHONY: all test ci synth floorplan place eqcheck early check-floorplan clean FORCE
+
+all: place
+
+# Everything that continuous integration runs
+test:
+	bash scripts/ci.sh
+
+ci: place eqcheck early check-floorplan
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.def
+place: $(BUILD_DIR)/placed.def
+
+# Each stage keeps a hash of its inputs' content and of its commands, so that
+# it is redone when they change and not when they are only touched.
+$(shell mkdir -p $(STAMPS))
+$(file >$(STAMPS)/synth.command,$(call synthesize,$(SYNTH_DIR),$(KEYS_PER_CYCLE)))
+$(file >$(STAMPS)/layout.command,$(LAYOUT_MAKE))
+$(file >$(STAMPS)/eqcheck.command,$(call prove,$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/placed.v))
+
+define input_hash
+$(STAMPS)/$(1).hash: FORCE
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
+endef
+
+$(eval $(call input_hash,synth,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) $(STAMPS)/synth.command))
+$(eval $(call input_hash,floorplan,$(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) $(STAMPS)/layout.command))
+$(eval $(call input_hash,place,$(PLACE_SCRIPTS) $(STAMPS)/layout.command))
+$(eval $(call input_hash,eqcheck,$(RTL) tools/eqcheck_job.py $(STAMPS)/eqcheck.command))
+
+# Synthesis
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth.hash
+	@echo "Synthesizing with KEYS_PER_CYCLE=$(KEYS_PER_CYCLE)"
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(KEYS_PER_CYCLE)) || { tail -20 $(SYNTH_DIR)/*.log; exit 1; }
+	$(call synthesis_summary,$(SYNTH_DIR))
+	cp $(SYNTH_DIR)/synth.v $@
+
+# Floorplan: outline, scan swap, macros, pins, taps and power grid. The
+# layout reads the netlist as the result of its synthesis step, with the
+# implementation constraints read from their own folder.
+$(BUILD_DIR)/floorplan.def: $(BUILD_DIR)/synth.v $(STAMPS)/floorplan.hash
+	@echo "Building the floorplan"
+	rm -rf $(LAYOUT_DIR)
+	mkdir -p $(RESULTS)
+	cp $(BUILD_DIR)/synth.v $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/ulva_tka_flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	ULVA_SYNCHRONIZERS=$(abspath $(SYNTH_DIR)/synchronizers.txt) $(LAYOUT_MAKE) do-1_synth do-floorplan
+	$(call export_layout,$(RESULTS)/2_floorplan.odb,$@,$(BUILD_DIR)/floorplan.v) > $(BUILD_DIR)/floorplan_export.log 2>&1
+
+# Placement: timing-driven global placement, repair and detailed placement,
+# then the flow's own checks
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/floorplan.def $(STAMPS)/place.hash
+	@echo "Placing"
+	$(LAYOUT_MAKE) do-place
+	$(call export_layout,$(RESULTS)/3_place.odb,$@,$(BUILD_DIR)/placed.v) > $(BUILD_DIR)/placed_export.log 2>&1
+	cat $(REPORTS)/3_placed_slack.rpt
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(BUILD_DIR)/eqcheck/passed
+
+$(BUILD_DIR)/eqcheck/passed: $(BUILD_DIR)/placed.def $(STAMPS)/eqcheck.hash
+	rm -rf $(BUILD_DIR)/eqcheck
+	mkdir -p $(BUILD_DIR)/eqcheck/in
+	$(call prove,$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/placed.v)
+	touch $@
+
+# Early sign-off of constraints and taps on the placed layout
+early: $(BUILD_DIR)/placed.def
+	$(SIGNOFF) run signoff/ulva_tka.toml --early $(BUILD_DIR)/placed.def
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(BUILD_DIR)/placed.def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def \
+		--config flow/config.mk --synchronizers $(SYNTH_DIR)/synchronizers.txt $(foreach lef,$(LEFS),--lef $(lef))
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,66 @@
+# Ulva-TKA flow settings
+
+export DESIGN_NAME = ulva_tka
+export DESIGN_NICKNAME = ulva_tka
+export PLATFORM = asap7
+
+FLOW_SETTINGS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+export ULVA_FLOW_DIR := $(abspath $(FLOW_SETTINGS_DIR))
+export ULVA_HOME := $(abspath $(FLOW_SETTINGS_DIR)/..)
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export LAYER_PARASITICS_FILE = $(ULVA_FLOW_DIR)/layer_rc.tcl
+
+# The register file macro has no layout of its own, so the GDS merge must
+# accept it empty.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Repair keeps to the cells that synthesis may use. The platform sets this
+# list after the design, so the override is needed.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*
+
+# Constraints
+export SDC_FILE = $(ULVA_HOME)/constraints/ulva_tka_flow.sdc
+
+# Floorplan: a die of 1.2:1 with a margin of 2.16 um (eight rows), and a core
+# of 55,060 um2 that the 12,100 um2 of cells (scan flops and taps included,
+# at KEYS_PER_CYCLE = 4) and the 13,196 um2 of macros fill to 46%
+export DIE_AREA = 0 0 261.792 218.160
+export CORE_AREA = 2.160 2.160 259.632 216.000
+export KV_CHANNEL_WIDTH = 35.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export TAP_DISTANCE = 25
+
+# Signal layers, and the pin layers of the west and east edges (H) and of
+# the north and south edges (V). M8 and M9 carry only the supplies.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYER_H = M4
+export PIN_LAYER_V = M5
+export IO_PLACER_H = $(PIN_LAYER_H)
+export IO_PLACER_V = $(PIN_LAYER_V)
+
+# Scan: registers that stay plain flops, as module.register
+export SCAN_EXCLUDE = tka_sync.stage1 tka_sync.stage2 tka_reset_sync.stage1
+export SCAN_CHAINS = 16
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# Hooks
+export POST_FLOORPLAN_TCL = $(ULVA_FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(ULVA_FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(ULVA_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(ULVA_FLOW_DIR)/taps.tcl
+export PDN_TCL = $(ULVA_FLOW_DIR)/pdn.tcl
+export POST_GLOBAL_PLACE_TCL = $(ULVA_FLOW_DIR)/stitch.tcl
+export POST_RESIZE_TCL = $(ULVA_FLOW_DIR)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/place.tcl
