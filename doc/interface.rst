@@ -140,7 +140,9 @@ result.
 * A KV beat of load ``n+1`` is held (``win_ready`` low) until the last group
   of window ``n`` has finished its KV reads.
 * A sketch beat of load ``n`` is held until the last group of window ``n-2``
-  has been ranked.
+  has been ranked. Because the stream is in order, the KV beats of load
+  ``n-1`` are already behind that point, so with complete loads this rule
+  never holds a beat. It is kept as a safeguard.
 * A held beat holds every beat behind it. Send a load's sketch rows first, so
   that its groups can be ranked while the previous window's groups finish.
 

@@ -220,7 +220,11 @@ Ranking
 ~~~~~~~
 
 Each sketch read serves four consecutive cycles, one for each head in the
-order 0, 1, 2, 3. At W = 8 a read returns a whole row (eight keys); at W = 4
+order 0, 1, 2, 3. The estimator raises ``est_ready`` in the last two cycles
+of a group and whenever it is idle. A ``rank_start`` in either cycle makes the
+next group's first read follow the previous group's last read by exactly
+four cycles, so groups are ranked back to back although control registers
+``rank_start``. At W = 8 a read returns a whole row (eight keys); at W = 4
 a row is read twice and each read serves one half. A group's ranking takes
 exactly 1,024/W cycles, and the sketch macro's port is free in three cycles
 of every four for window writes.
@@ -265,12 +269,43 @@ dimensions 32 to 63 from part 3, with 32 accumulators, in 64 cycles a head.
 Without bank conflicts a group completes every 256 cycles.
 
 The K stream reads both K rows of a key in consecutive cycles, and the V
-stream reads one V row every two cycles. When both streams want one bank in
-one cycle, the stream that loses takes the next unread key of its head that
-lies in a free bank (the V stream at a row boundary, the K stream only at a
-key boundary). A stream stalls only when its prefetch buffer of two rows runs
-dry. All sums are exact, so the order of keys within a head never changes a
-result.
+stream reads one V row every two cycles. Each stream reads its keys in rank
+order and keeps a queue of four rows. Each bank serves one access a cycle,
+with a fixed priority: the second K row of a key first, then the V stream,
+then the first row of a new K key. The stream that loses takes the lowest
+ranked unread key of its head that lies in a free bank, the V stream at a row
+boundary and the K stream only at a key boundary. The V stream starts a head
+only after the K stream has issued every read of that head. A stream stalls
+only when its queue runs dry. Three-row queues were measured at 348 cycles a
+group (K) and 256.02 (V) with the consumers in the worst phase, so four rows
+are kept. All sums are exact, so the order of keys within a head never
+changes a result.
+
+A read chosen in cycle t drives the bank in t + 1, its data is captured at
+the end of t + 2 and the row is in the queue in t + 3. The gather scheduler
+frees a list buffer when the last V read of the group's head 3 is chosen, and
+pulses ``kv_release`` in the cycle after the last V row of the last group of
+a window is captured.
+
+QK takes a K row every second cycle (``k_ready`` is a register, low in the
+cycle after each transfer). It reads the query pair twice for each row, in
+the two cycles after the row is taken. A new head waits while three heads
+are open, a head being open from its first row until PV releases its weight
+bank, so a full bank is never overwritten. The bank is complete 28 cycles
+after the head's last score is rounded (38 cycles after its last K row).
+QK shows the oldest full bank, and after ``wb_release`` in cycle t shows the
+next one from cycle t + 1.
+
+PV takes a V row whole in one cycle, at most every second cycle, and only
+while ``wb_valid`` is high, so ``v_ready`` is the AND of ``wb_valid`` and a
+register. It reads the key's weight when it takes the row and the max, sum
+and NaN flag with the 16th row of each half. Four cycles after the 16th row
+of a half, the 32 sums are copied to hold registers, and two shared BF16
+rounders assemble the half's two result beats in the output register, two
+dimensions a cycle. ``res_data`` and ``res_side`` change only while
+``res_valid`` is low. With ``res_ready`` high the hold registers are free
+seven cycles before they are needed, so PV never stalls. With ``res_ready``
+low, PV stops at the 16th row of the next half.
 
 Unit interfaces
 ---------------
@@ -302,10 +337,10 @@ high. Pulses are one cycle wide.
      - group slot, sketch window slot, last group of its window
    * - ``est_ready``
      - 1
-     - estimator can take ``rank_start`` this cycle (back to back without a gap)
+     - estimator can take ``rank_start`` (last two cycles of a group, or idle)
    * - ``est_done``, ``est_done_slot``, ``est_done_glast``
      - 1, 2, 1
-     - pulse after the last scoring cycle of a group (its sketches are free)
+     - pulse with head 3's last set of a group (its sketches and sketch slot are then free)
    * - ``gather_free``
      - 1
      - the gather scheduler has a list buffer that no started group holds

@@ -3,9 +3,8 @@ include = "signoff/ulva_tka.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth.v"
+def = "build/flow/placed.def"
 
 # functional and scan shift modes
 [[mode]]
@@ -15,6 +14,26 @@ sdc = ["constraints/ulva_tka_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ulva_tka_shift.sdc"]
+
+# port drivers and loads: a neighbour's port buffer and about 50 um of wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan ports in functional mode, and every port in shift mode, get the
+# tightest stream budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 
 # own models for the macros, since the kit's OR written data into the word
 [[macro]]
