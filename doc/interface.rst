@@ -235,16 +235,21 @@ a rising ``clk`` edge within four edges, and the rest of the core is reset on
 the next edge. A beat that transferred before that is discarded with
 everything else in the engine. The ports stay low while ``rst_n`` is low.
 After ``rst_n`` rises, ``q_ready`` and ``win_ready`` rise within eight ``clk``
-cycles, and a beat offered in the first cycle after release is taken then.
-Loads and windows count from 0 again, and the first group after reset belongs
-to window 0.
+cycles. A valid raised in the first cycle after release and held is taken as
+soon as the ready rises. Loads and windows count from 0 again, and the first
+group after reset belongs to window 0.
 
-``presetn`` alone ends any APB access in progress without a response and
-leaves every core register and stream as it was. An access in the first
-``pclk`` cycle after ``presetn`` rises completes normally. ``rst_n`` alone
-during an APB access to a core register ends that access with
-``apb_pslverr``. A write that ends with ``apb_pslverr`` has not been
+APB accesses to core registers end with ``apb_pslverr`` while the core is in
+reset, as the APB side sees it through its synchronizer, and for up to 40 ns
+after ``rst_n`` rises. An access that reached the core before the reset
+completes normally. A write that ends with ``apb_pslverr`` has not been
 performed, and a write that ends without it has been performed exactly once.
+
+``presetn`` alone ends any APB access in progress without a response, and
+the reset itself changes no core register or stream. A write cut off this
+way may or may not have been performed, and is never performed more than
+once or after ``presetn`` rises. An access in the first ``pclk`` cycle after
+``presetn`` rises completes normally.
 
 Test mode
 ---------

@@ -60,8 +60,14 @@ the head's FP32 max and sum.
      - ``clk`` ungated, and ``pclk``
 
 W is the top-level parameter ``KEYS_PER_CYCLE``. A bitonic network needs a
-power of two, so W is 4 or 8. The value chosen at trial synthesis is recorded
-in the run records.
+power of two, so W is 4 or 8. Trial synthesis gave 67,571 cells at W = 8 and
+64,082 at W = 4, so W is 4, the value nearer the planned size. Ranking then
+takes 256 cycles a group, as long as the full-precision path.
+
+The planned size of about 50,000 cells is corrected to about 64,000. The
+excess is storage that the throughput targets fix and the two exponential
+lanes and sixteen dividers that the 32-cycle softmax limit needs. The run
+records list the cells of each unit.
 
 Number formats
 --------------
@@ -461,9 +467,12 @@ Floorplan and clocking
 
 The die is a rectangle of 1.2:1 (width to height) sized for 46% utilization,
 where utilization counts standard cells and macros over the core. The
-macros take 13,196 um\ :sup:`2` (four 2,793, one 1,556 and two 234). With the
-cell area of trial synthesis, the outline is fixed at RTL freeze and stated
-here then.
+macros take 13,196 um\ :sup:`2` (four 2,793, one 1,556 and two 234). After the
+scan swap the standard cells and taps of the trial netlist take about
+12,100 um\ :sup:`2`, so the core needs (12,100 + 13,196) / 0.46 = 55,000
+um\ :sup:`2`. The trial outline is a die of 261.792 x 218.160 um with a core
+of 257.472 x 213.840 um (a 2.16 um margin all round), and it is fixed at RTL
+freeze.
 
 The four KV banks form a spine at the center, flush with the north edge.
 Banks 0 and 1 are stacked in a west column (MY, pins facing east) and banks 2
