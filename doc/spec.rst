@@ -462,6 +462,35 @@ of half 1.
      - control, clock gates
      - the branch enables, each a register
 
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are asynchronous. The only path between them is the
+register crossing in control, a four-phase handshake on levels: the APB side
+holds address, write flag and data and raises a request, the core side
+acts only on a request that it sees high through its synchronizer while its
+own acknowledge is low, and each side drops its level when it sees the
+other's. Read data and the error flag are held while the acknowledge is
+high. The core's reset state reaches the APB side through a synchronizer.
+
+Both resets pass through ``tka_reset_sync``, two stages in their own domain
+that synchronize assertion as well as release, so no register anywhere sees a
+reset pin change inside its setup window. ``rst_port``, the output of the
+core's synchronizer, clears ``q_ready``, ``win_ready`` and ``res_valid`` at
+one edge, and ``rst_core``, one register later, resets everything else at the
+next. With ``test_mode`` high the pins drive the resets directly.
+
+Every branch enable is a register set from ``rst_port``, so all five
+branches are clocked from the edge after the synchronized reset is seen,
+whatever state the enables powered up in. The top level asserts that every
+enable is high while ``rst_core`` is. From ``rst_n`` falling, the
+synchronizer takes two edges, the enable one more and ``rst_core`` one more,
+so a reset of 40 ns (42 edges of ``clk``) clocks every unit for at least 37
+edges in reset, far more than any unit's clear needs. The 40 ns also covers
+four ``pclk`` periods, in which the APB side sees the core in reset through
+its two-stage synchronizer and drops any request before the core leaves
+reset. ``presetn`` needs the same four ``pclk`` periods.
+
 Floorplan and clocking
 ----------------------
 
