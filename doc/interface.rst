@@ -101,9 +101,12 @@ A group is 18 beats of 128 bits:
 
 The engine has four group slots. A group takes a slot at its header beat, and
 the slot is free again once the group has been ranked and its last query row
-has been read. ``q_ready`` is low while all four slots are taken and the next
-beat would be a header. Groups are computed and their results leave in the
-order in which their headers arrived.
+has been read. ``q_ready`` is low only during a core reset and while a group
+header waits for a free slot. With all four slots taken, the engine accepts
+the next header and at most one beat after it, and then holds ``q_ready`` low
+until a slot is free. Once the third beat of a group has been accepted,
+``q_ready`` stays high until the group's last beat. Groups are computed and
+their results leave in the order in which their headers arrived.
 
 Window stream
 -------------
@@ -201,11 +204,22 @@ low. Addresses are byte addresses of 32-bit words.
    * - 0x01C
      - ``STALLS``
      - RO
-     - cycles in which QK or PV waited for a row during a group
+     - cycles in which QK or PV was ready for a row and none was offered (see below)
 
 All registers reset to 0 except ``ID``. An ``EVENTS`` bit is set by its event
-and cleared by writing 1 to it. An event in the same cycle as the clear of
-its bit leaves the bit set.
+and cleared by writing 1 to it. The clear takes effect before its access
+ends, so an event after the access has ended leaves the bit set, and an event
+in the same ``clk`` cycle as the clear also leaves it set.
+
+``STALLS`` counts the cycles in which QK was ready for a K row, or PV for a
+V row, and none was offered while that stream had a head to read. Cycles in
+which QK or PV cannot take a row, such as under result back-pressure, are not
+counted. ``CONFLICTS`` counts the cycles in which both streams wanted the same
+bank.
+
+Register accesses work at any ratio of the ``clk`` and ``pclk`` frequencies,
+including a ``clk`` slower than ``pclk``. The reset lengths and delays under
+Resets assume the nominal clocks.
 
 An access ends with ``apb_pslverr`` high, and has no effect, when the address
 is not in the table or not word aligned, when it writes a read-only

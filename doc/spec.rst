@@ -311,7 +311,9 @@ rounders assemble the half's two result beats in the output register, two
 dimensions a cycle. ``res_data`` and ``res_side`` change only while
 ``res_valid`` is low. With ``res_ready`` high the hold registers are free
 seven cycles before they are needed, so PV never stalls. With ``res_ready``
-low, PV stops at the 16th row of the next half.
+low, PV stops before it takes the 16th row of the next half and keeps that
+head's weight bank, so QK stops at its next head boundary with three heads
+open.
 
 Unit interfaces
 ---------------

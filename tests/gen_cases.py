@@ -309,6 +309,101 @@ def extreme_row(rng):
     return bytearray(rng.choice(EXTREMES) if rng.random() < 0.5 else fp8_random(rng) for _ in range(64))
 
 
+# Exponential arguments next to a truncation step. e is (T[i] * p) >> (36 + n),
+# so where that product lies just above or just below a multiple of 2^(36 + n)
+# an error of a few units in its low bits changes e.
+
+def exp_product(dq):
+    """The shift n, remainder r and product T[i] * p of the exponential of dq = floor(d * 2^18)."""
+    t = (dq * tka_model.LOG2E) >> 20
+    n = t >> 18
+    f = t & 0x3FFFF
+    r = f & 0x1FFF
+    p = (1 << 36) - tka_model.LN2 * r + ((tka_model.LN2_SQUARED_HALF * r * r) >> 18)
+    return n, r, tka_model.EXP_TABLE[f >> 13] * p
+
+
+def exp_edges(shift, above, below):
+    """Arguments with shift n = shift whose product lies closest above and below a step."""
+    step = 1 << (36 + shift)
+    first = (shift << 38) // tka_model.LOG2E
+    stop = ((shift + 1) << 38) // tka_model.LOG2E + 2
+    distances = []
+    for dq in range(first, stop):
+        n, r, product = exp_product(dq)
+        if n == shift and r != 0:
+            distances.append((product % step, step - product % step, dq))
+    lowest = [dq for _, _, dq in sorted(distances)[:above]]
+    highest = [dq for _, _, dq in sorted(distances, key=lambda item: item[1])[:below]]
+    return lowest + highest
+
+
+FP8_VALUES = sorted({tka_model.decode_fp8(code)[1]: code for code in range(0x7F)}.items())
+
+
+def fp8_sum_row(rng, total):
+    """64 FP8 codes whose values add up to total exactly, in units of 2^-9."""
+    codes = []
+    remaining = abs(total)
+    while remaining:
+        value, code = max(item for item in FP8_VALUES if item[0] <= remaining)
+        codes.append(code | (0x80 if total < 0 else 0))
+        remaining -= value
+    assert len(codes) <= 64, f"{total} needs more than 64 FP8 values"
+    codes += [0x00] * (64 - len(codes))
+    rng.shuffle(codes)
+    return bytes(codes)
+
+
+EDGE_QUERY = bytes([0x08] * 64)
+EDGE_BASE = 1 << 20
+EDGE_FAR = -(8 << 20)
+
+
+def edge_heads(arguments):
+    """Place each argument at one even and one odd rank, with every head sum below 2.0.
+
+    The sum S then stays below 2^24 and is reported exactly, so a change of
+    one unit in any exponential shows in res_side.
+    """
+    items = sorted(((tka_model.exp_fixed(8 * dq), dq, parity) for dq in arguments for parity in (0, 1)),
+                   reverse=True)
+    heads = []
+    for value, dq, parity in items:
+        for head in heads:
+            free = [rank for rank in range(1 + (parity == 0), 16, 2) if rank not in head["ranks"]]
+            if free and head["sum"] + value < 1 << 23:
+                break
+        else:
+            head = dict(ranks={}, sum=0)
+            heads.append(head)
+            free = list(range(1 + (parity == 0), 16, 2))
+        head["ranks"][free[0]] = dq
+        head["sum"] += value
+    while len(heads) % 4:
+        heads.append(dict(ranks={}, sum=0))
+    return [head["ranks"] for head in heads]
+
+
+def edge_window(case, heads):
+    """A window for up to 16 edge heads, head h ranking keys 16h to 16h + 15 in index order.
+
+    With a query of 2^-6 in every dimension, a key whose values add up to
+    EDGE_BASE - dq scores exactly 8 * dq below the rank 0 key, whose values
+    add up to EDGE_BASE. Unused ranks score far enough below to give 0.
+    """
+    rng = case.rng
+    keys = []
+    for code in range(16):
+        ranks = heads[code] if code < len(heads) else {}
+        for rank in range(16):
+            total = EDGE_BASE if rank == 0 else EDGE_BASE - ranks[rank] if rank in ranks else EDGE_FAR
+            keys.append(fp8_sum_row(rng, total))
+    values = [fp8_row(rng, 10) for _ in range(256)]
+    sketch = [code_query(key // 16) for key in range(256)]
+    return case.add_window(keys, values, sketch)
+
+
 def case_fp8_extremes():
     case = Case("fp8_extremes", 105)
     rng = case.rng
@@ -357,8 +452,34 @@ def case_fp8_extremes():
     ]
     for number in range(4):
         heads = range(4 * number, 4 * number + 4)
-        case.add_group(False, [code_query(codes[head]) for head in heads], [queries[head] for head in heads])
-    case.add_phase([window], 0, 4)
+        case.add_group(number == 3, [code_query(codes[head]) for head in heads], [queries[head] for head in heads])
+
+    # Add windows of heads whose exponentials sit next to truncation steps
+    arguments = []
+    for shift in range(5):
+        arguments += exp_edges(shift, 6, 3)
+    edges = edge_heads(arguments)
+    assert len(edges) <= 32, f"{len(edges)} edge heads need more than two windows"
+    windows = [window]
+    for first in range(0, len(edges), 16):
+        part = edges[first:first + 16]
+        windows.append(edge_window(case, part))
+        closes = first + 16 < len(edges)
+        for number in range(0, len(part), 4):
+            case.add_group(closes and number + 4 == len(part), [code_query(code) for code in range(number, number + 4)],
+                           [EDGE_QUERY] * 4)
+    case.add_phase(windows, 0, len(case.groups))
+    print(f"fp8_extremes: {len(arguments)} exponential edge arguments in {len(edges)} heads")
+
+    # Check that every edge argument reaches its rank, exactly and observably
+    for index, ranks in enumerate(edges):
+        window_index = 1 + index // 16
+        result = tka_model.head_result(code_query(index % 16), EDGE_QUERY, case.windows[window_index][0])
+        assert result["keys"] == list(range(16 * (index % 16), 16 * (index % 16) + 16))
+        assert result["exps"][0] == 1 << 23 and sum(result["exps"]) < 1 << 24
+        for rank in range(1, 16):
+            expected = tka_model.exp_fixed(8 * ranks[rank]) if rank in ranks else 0
+            assert result["exps"][rank] == expected, f"edge head {index} rank {rank}"
 
     # Check that the cases reach the special results they are meant for
     results = case.results()
