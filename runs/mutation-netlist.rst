@@ -33,11 +33,22 @@ selects. The logic is unchanged. With that, mutation testing ran:
      - not run
      - not run
      - 
-   * - after
+   * - after the fix
      - passed
      - passed
      - 4 (listed below)
+   * - after better tests (commit 9b18a5f)
+     - 30 of 30
+     - 20 of 20 (2 proved equal)
+     - 0
 
-The survivors are the stall counter's ready term in the gather scheduler, the
-header term of the query ingest's ready, one carry-save bit of the second
-exponential lane, and bit 29 of the APB write data. Each gets a better test.
+The four survivors were the stall counter's ready term in the gather
+scheduler, the header term of the query ingest's ready, one carry-save bit of
+the second exponential lane, and bit 29 of the APB write data. The bench now
+catches each of them: STALLS is read across a stretch of result
+back-pressure and must not move, ``q_ready`` must stay high through a group's
+body beats, 45 exponential arguments sit next to each truncation step (the
+stuck bit changes 31 of the 8,388,608 arguments), and SCRATCH is written with
+walking ones and zeros while the core clock runs slower than ``pclk``, since
+at the nominal clocks the core samples the write data before the bit could
+change.
