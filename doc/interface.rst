@@ -121,12 +121,16 @@ dimension ``d`` is byte ``d mod 32``.
 A load ends after 1,056 beats with addresses below 1056 have been accepted,
 and the next such beat starts the next load. Loads are numbered from 0 after
 reset. An address from 1056 to 2047 is accepted, discarded, not counted, and
-sets ``EVENTS.bad_address``. If a load writes one address twice and leaves
+sets ``EVENTS.bad_address``. So is a KV row after a load's 1,024th KV row, or
+a sketch row after its 32nd, which keeps a malformed load from writing a bank
+that is still in use. If a load writes one address twice and leaves
 another unwritten, the window's contents and the results of its groups are
 undefined.
 
 With the engine free, ``win_ready`` stays high and a load takes 1,056
-cycles.
+cycles. The sketch macro's port is busy one cycle in four while a group is
+ranked, so sketch rows that arrive then are taken at three in every four
+cycles, and such a load takes up to 1,067 cycles.
 
 Window binding
 ~~~~~~~~~~~~~~
@@ -180,7 +184,7 @@ low. Addresses are byte addresses of 32-bit words.
    * - 0x004
      - ``STATUS``
      - RO
-     - bits 3:0 group slots taken (one bit a slot), bit 4 KV banks hold a complete window, bits 6:5 sketch slots complete, bit 7 engine busy
+     - bits 3:0 group slots taken (one bit a slot); bit 4 KV banks hold a complete window (set by a load's 1,024th KV row, cleared by the next load's first); bit 5 sketch slot 0 and bit 6 sketch slot 1 complete (set by the slot's 32nd sketch row, cleared by the next row for that slot); bit 7 engine busy (any unit busy)
    * - 0x008
      - ``EVENTS``
      - W1C

@@ -326,7 +326,18 @@ unit's own ``busy``, for the ``busy`` of the unit that feeds it, for every
 write that control makes into the branch, and throughout reset.
 
 Handshakes named ``valid``/``ready`` transfer on a cycle in which both are
-high. Pulses are one cycle wide.
+high. Pulses are one cycle wide. Because the branch clocks stop when idle,
+the units keep to these rules:
+
+* A unit raises a pulse output (``est_done``, ``kv_release``,
+  ``qk_slot_done``, ``pv_group_done``, ``cnt_*``) only in a cycle after one
+  in which its ``busy`` was high, so the edge that clears the pulse is
+  enabled.
+* A unit's ``busy`` rises no later than the edge that takes ``rank_start`` or
+  ``kv_loaded``. Control enables the edge after each strobe it sends.
+* ``est_ready`` and ``gather_free`` fall only at the edge that takes
+  ``rank_start``, and control sends at most one ``rank_start`` every two
+  cycles.
 
 .. list-table:: Control to estimator and gather
    :header-rows: 1
@@ -489,9 +500,11 @@ enable is high while ``rst_core`` is. From ``rst_n`` falling, the
 synchronizer takes two edges, the enable one more and ``rst_core`` one more,
 so a reset of 40 ns (42 edges of ``clk``) clocks every unit for at least 37
 edges in reset, far more than any unit's clear needs. The 40 ns also covers
-four ``pclk`` periods, in which the APB side sees the core in reset through
-its two-stage synchronizer and drops any request before the core leaves
-reset. ``presetn`` needs the same four ``pclk`` periods.
+four ``pclk`` periods, so that the APB side sees the core in reset in two
+consecutive ``pclk`` cycles and ends a pending access with an error. The core
+never serves a request that was already high during its own reset, so such an
+access is never performed late. ``presetn`` needs the same four ``pclk``
+periods.
 
 Floorplan and clocking
 ----------------------
