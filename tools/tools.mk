@@ -35,3 +35,23 @@ prove = $(TIME) $(GATESYN) ref --top ulva_tka -G KEYS_PER_CYCLE=$(KEYS_PER_CYCLE
 EQUIVALENCE_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+
+# Simulator and power analysis of the project's own checks
+POPPY ?= poppy
+CHECK_THREADS ?= 4
+
+# RTL simulation: $(call simulate,log,top,files,options)
+simulate = $(POPPY) sim --top $(2) --threads $(CHECK_THREADS) $(4) $(3) > $(1) 2>&1
+
+# Gate-level simulation with the kit's cell models and no timing:
+# $(call simulate_gates,log,top,files,options)
+simulate_gates = $(POPPY) sim --top $(2) --threads $(CHECK_THREADS) -nospecify -D GATE_LEVEL $(4) $(3) > $(1) 2>&1
+
+# Gate-level simulation that writes SAIF activity of one scope from one time
+# to another, in ps. The run is cut at the end time, so it exits non-zero.
+# $(call simulate_activity,log,top,files,options,saif,scope,from,to,threads)
+simulate_activity = $(POPPY) sim --top $(2) --threads $(9) -nospecify -D GATE_LEVEL $(4) $(3) \
+	--activity $(5) --activity-scope $(6) --activity-from $(7) -timeout $(8) > $(1) 2>&1
+
+# Power from a Tcl script of OpenROAD commands: $(call analyze_power,log,script)
+analyze_power = $(LAYPNR) -exit -threads $(CHECK_THREADS) $(2) > $(1) 2>&1
