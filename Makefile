@@ -6,6 +6,8 @@ THREADS ?= 8
 RTL_DIR ?= rtl
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
+SIGNOFF_OUT ?= build/signoff/ulva_tka
+OWN_CHECKS ?=
 
 SYNTH_DIR := $(BUILD_DIR)/synth
 LAYOUT_DIR := $(BUILD_DIR)/layout
@@ -23,8 +25,12 @@ SYNTH_SCRIPTS := $(sort $(wildcard tools/synth*.tcl)) tools/synchronizers.tcl
 FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl \
 	flow/export.tcl
 PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/stitch.tcl flow/resize.tcl flow/place.tcl flow/export.tcl
+CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
+GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/grt.tcl flow/export.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/export.tcl
+FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/final.tcl
 
-.PHONY: all test ci synth floorplan place eqcheck early check-floorplan clean FORCE
+.PHONY: all test ci synth floorplan place cts grt route final gds signoff picture eqcheck early check-floorplan clean FORCE
 
 all: place
 
@@ -37,6 +43,12 @@ ci: place eqcheck early check-floorplan
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.def
 place: $(BUILD_DIR)/placed.def
+cts: $(BUILD_DIR)/cts.def
+grt: $(BUILD_DIR)/grt.def
+route: $(BUILD_DIR)/routed.def
+final: $(BUILD_DIR)/final.def
+gds: $(BUILD_DIR)/final.gds
+picture: $(BUILD_DIR)/layout.png
 
 # Each stage keeps a hash of its inputs' content and of its commands, so that
 # it is redone when they change and not when they are only touched.
@@ -54,6 +66,10 @@ endef
 $(eval $(call input_hash,synth,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS) $(STAMPS)/synth.command))
 $(eval $(call input_hash,floorplan,$(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,place,$(PLACE_SCRIPTS) $(STAMPS)/layout.command))
+$(eval $(call input_hash,cts,$(CTS_SCRIPTS) $(STAMPS)/layout.command))
+$(eval $(call input_hash,grt,$(GRT_SCRIPTS) $(STAMPS)/layout.command))
+$(eval $(call input_hash,route,$(ROUTE_SCRIPTS) $(STAMPS)/layout.command))
+$(eval $(call input_hash,final,$(FINAL_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,eqcheck,$(RTL) tools/eqcheck_job.py $(STAMPS)/eqcheck.command))
 
 # Synthesis
@@ -85,6 +101,53 @@ $(BUILD_DIR)/placed.def: $(BUILD_DIR)/floorplan.def $(STAMPS)/place.hash
 	$(call export_layout,$(RESULTS)/3_place.odb,$@,$(BUILD_DIR)/placed.v) > $(BUILD_DIR)/placed_export.log 2>&1
 	cat $(REPORTS)/3_placed_slack.rpt
 
+# Clock tree, with setup and hold repaired against the built tree
+$(BUILD_DIR)/cts.def: $(BUILD_DIR)/placed.def $(STAMPS)/cts.hash
+	@echo "Building the clock tree"
+	$(LAYOUT_MAKE) do-cts
+	$(call export_layout,$(RESULTS)/4_cts.odb,$@,$(BUILD_DIR)/cts.v) > $(BUILD_DIR)/cts_export.log 2>&1
+	cat $(REPORTS)/4_cts_timing.rpt
+
+# Global route, with repair on the routed wires
+$(BUILD_DIR)/grt.def: $(BUILD_DIR)/cts.def $(STAMPS)/grt.hash
+	@echo "Routing globally"
+	$(LAYOUT_MAKE) do-5_1_grt
+	$(call export_layout,$(RESULTS)/5_1_grt.odb,$@,$(BUILD_DIR)/grt.v) > $(BUILD_DIR)/grt_export.log 2>&1
+	cat $(REPORTS)/5_grt_timing.rpt
+
+# Detailed route and filler cells
+$(BUILD_DIR)/routed.def: $(BUILD_DIR)/grt.def $(STAMPS)/route.hash
+	@echo "Routing in detail"
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call export_layout,$(RESULTS)/5_route.odb,$@,$(BUILD_DIR)/routed.v) > $(BUILD_DIR)/routed_export.log 2>&1
+
+# Final database, netlist, extraction and drop analysis
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/routed.def $(STAMPS)/final.hash
+	@echo "Writing the final layout"
+	$(LAYOUT_MAKE) do-finish
+	cp $(RESULTS)/6_final.def $@
+	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v
+	cat $(REPORTS)/6_final_timing.rpt
+
+# Layout stream, with the cells' layouts merged in
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
+	@echo "Writing the GDS"
+	$(LAYOUT_MAKE) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+# Picture of the routed layout, about 800 pixels wide
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(BUILD_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=800 \
+		openroad -exit scripts/layout_image.tcl
+
+# Whole sign-off of the final layout, then the project's own checks
+signoff: $(BUILD_DIR)/final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/ulva_tka.toml -j $(THREADS) --out $(SIGNOFF_OUT) -D flow=$(BUILD_DIR) || status=1; \
+	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) OWN_DEF=$(BUILD_DIR)/final.def OWN_ROUTED_DEF=$(BUILD_DIR)/final.def \
+		OWN_NETLIST=$(BUILD_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef || status=1;) \
+	exit $$status
+
 # Equivalence of the placed netlist with the RTL
 eqcheck: $(BUILD_DIR)/eqcheck/passed
 
@@ -105,3 +168,6 @@ check-floorplan: $(BUILD_DIR)/placed.def
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# The project's own checks, as own-* targets that name OWN_CHECKS
+-include scripts/own/own.mk

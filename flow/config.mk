@@ -15,8 +15,14 @@ export ADDITIONAL_LEFS = $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakere
 export ADDITIONAL_LIBS = $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export LAYER_PARASITICS_FILE = $(ULVA_FLOW_DIR)/layer_rc.tcl
 
-# The register file macro has no layout of its own, so the GDS merge must
-# accept it empty.
+# Time every stage at the slow corner and the fast one, each with the macros'
+# single typical view
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The kit has no layout for any of the three macros, so the GDS merge must
+# accept them empty.
 export GDS_ALLOW_EMPTY = fake.*
 
 # Repair keeps to the cells that synthesis may use. The platform sets this
@@ -64,3 +70,17 @@ export PDN_TCL = $(ULVA_FLOW_DIR)/pdn.tcl
 export POST_GLOBAL_PLACE_TCL = $(ULVA_FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(ULVA_FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/place.tcl
+
+# Clock tree. Timing is repaired in the hook, once the constraints have been
+# read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export ULVA_FLOW_SDC = $(ULVA_HOME)/constraints/ulva_tka_flow.sdc
+export POST_CTS_TCL = $(ULVA_FLOW_DIR)/cts.tcl
+
+# Repair margins, in ps
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# Timing reports on the global routes and the final layout
+export POST_GLOBAL_ROUTE_TCL = $(ULVA_FLOW_DIR)/grt.tcl
+export POST_FINAL_REPORT_TCL = $(ULVA_FLOW_DIR)/final.tcl

@@ -55,11 +55,15 @@ foreach bank {0 1 2 3} x [list $west_x $west_x $east_x $east_x] orient {MY MY R0
 }
 
 # Place the query RAMs at the west edge, pins east toward the QK unit,
-# stacked about the middle of the edge
+# stacked about the middle of the edge. Their height is off the track grid,
+# so the upper one would land 32 nm above the lower one, closer than the
+# 72 nm that M4 needs next to their wide obstructions. Two tracks apart
+# keeps the obstructions and the pins beside them clear.
 lassign [size_of $block [lindex $query_rams 0]] query_width query_height
 set query_y [on_tracks [expr {($core_bottom + $core_top) / 2.0 - $query_height}]]
+set query_pitch [expr {ceil(($query_height + 0.096) / 0.048 - 1e-6) * 0.048}]
 foreach name $query_rams slot {1 0} {
-    lappend plan $name $core_left [expr {$query_y + $slot * $query_height}] MY
+    lappend plan $name $core_left [expr {$query_y + $slot * $query_pitch}] MY
 }
 
 # Place the sketch RAM in the north-east corner, pins west toward the

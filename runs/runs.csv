@@ -2,3 +2,15 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 synth-w8,2026-12-23,52ccf47,synthesis,-0.060,,,,,10801,67571,KEYS_PER_CYCLE=8; synthesis estimate with layout wires
 synth-w4,2026-12-23,52ccf47,synthesis,-0.048,,,,,10371,64082,KEYS_PER_CYCLE=4 chosen (nearer 50000)
 place-w4,2026-12-23,52ccf47,placement,0.0446,0.0,,,,12100,70745,scan swapped and stitched; ideal clocks at SS; utilization 46.0 at floorplan
+place-2,2026-12-23,52ccf47+,placement,0.0284,0.0,,,,12112,71786,two timing corners in the flow settings; RTL of the working tree at 05:05
+cts-1,2026-12-23,52ccf47+,clock tree,0.0022,0.0,-0.200,,,,,macro clock pins hung on the nearest register leaf after the tree; macros 370 ps late; hold repair stopped at its buffer cap
+route-1,2026-12-23,52ccf47+,detailed route,0.0384,0.0,0.0100,59,3,,,tree builder balances the macros itself; three M4 spacing markers at stacked macros
+route-2,2026-12-23,52ccf47+,final,0.0335,0.0,0.0079,34,2,13960,88464,query RAMs two tracks apart; two markers left where the KV banks abut
+signoff-1,2026-12-23,52ccf47+,sign-off,0.0531,0.0,0.0076,34,2,13760,88464,route-2 signed off whole: FAIL on rtl crossings routing ir; IR 27.6 mV at the query RAMs; clock skew 44 ps; port skew 18 ps
+route-3,2026-12-23,52ccf47+,final,0.0222,0.0,0.0065,,2,,,M7 and M8 straps at 10.8 um and M5 at 1.08 um over the query RAMs; flow drop 19.2 mV VDD and 19.6 mV VSS
+route-4,2026-12-23,52ccf47+,final,0.0272,0.0,0.0058,66,2,,,M5 straps at 2.7 um; flow drop 12.3 mV VDD and 19.8 mV VSS at a query RAM
+route-5,2026-12-23,f4dd7c6+,final,0.0188,0.0,0.0069,42,2,13845,87472,M6 straps at 2.7 um over the query RAMs; flow drop 11.3 mV VDD and 15.4 mV VSS
+final-1,2026-12-23,84035d6+,final,0.0188,0.0,0.0069,42,2,13845,87472,route-5 rebuilt from the committed RTL in a clean build folder; same netlist and figures
+signoff-2,2026-12-23,84035d6+,sign-off,0.0355,0.0,0.0036,42,2,13645,87472,final-1 signed off whole: FAIL on routing alone (2 markers at the stacked KV banks); IR 12.0 mV (1.90%); clock skew 45 ps; port skew 20 ps
+route-gap,2026-12-23,84035d6+,detailed route,,,,,0,,,trial with the KV banks of each column 96 nm apart: no router marker; 48 nm left the two macro obstructions too close
+signoff-t1,2026-12-23,52ccf47+,sign-off (slack electrical clocks),,,,,,,,route-2: slack 36 of 36 and electrical 13 of 13 passed; stopped during clocks to start the whole run

@@ -2,9 +2,14 @@
 include = "signoff/ulva_tka.limits.toml"
 design = "design.json"
 
+# the flow's build folder; make signoff passes its own
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/placed.def"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # functional and scan shift modes
 [[mode]]
@@ -60,3 +65,46 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# register crossing: a four-phase handshake on levels, each level through a
+# two-stage synchronizer on the receiving side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb.req", "u_control.u_regs.ack"]
+reason = "request and acknowledge levels of the register crossing, each held until the other side answers"
+
+# request address, direction and data stay unchanged from before the request
+# rises until the acknowledge is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb.req_wdata", "u_control.u_apb.req_addr", "u_control.u_apb.req_write"]
+reason = "held request fields, read by the core only once the synchronized request is high"
+
+# read data and the error flag are loaded before the acknowledge rises and
+# held until the request falls
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regs.ack_rdata", "u_control.u_regs.ack_error"]
+reason = "held response fields, taken by the APB side only once the synchronized acknowledge is high"
+
+# resets: each pin through its own two-stage synchronizer, and the core reset
+# state into the APB domain through another
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1"]
+modes = ["func"]
+reason = "core reset pin, asserted at any time and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_prst_sync.stage1"]
+modes = ["func"]
+reason = "APB reset pin, asserted at any time and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core"]
+modes = ["func"]
+reason = "core reset state, which the APB side reads through its own synchronizer to refuse accesses"
