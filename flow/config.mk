@@ -38,6 +38,7 @@ export SDC_FILE = $(ULVA_HOME)/constraints/ulva_tka_flow.sdc
 export DIE_AREA = 0 0 261.792 218.160
 export CORE_AREA = 2.160 2.160 259.632 216.000
 export KV_CHANNEL_WIDTH = 35.0
+export KV_STACK_GAP = 0.096
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export TAP_DISTANCE = 25

@@ -48,9 +48,14 @@ lassign [size_of $block [lindex $kv_banks 0]] kv_width kv_height
 set channel $::env(KV_CHANNEL_WIDTH)
 set west_x [expr {($core_left + $core_right) / 2.0 - $kv_width - $channel / 2.0}]
 set east_x [expr {$west_x + $kv_width + $channel}]
+
+# Leave two tracks between the banks of a column. Abutted, rd_out[0] of the
+# upper bank lies 48 nm from the wide M4 obstruction of the lower one, where
+# spacing needs 72 nm.
+set stack_gap $::env(KV_STACK_GAP)
 set plan {}
 foreach bank {0 1 2 3} x [list $west_x $west_x $east_x $east_x] orient {MY MY R0 R0} {
-    set y [expr {[on_tracks [expr {$core_top - $kv_height}]] - ($bank % 2) * $kv_height}]
+    set y [expr {[on_tracks [expr {$core_top - $kv_height}]] - ($bank % 2) * ($kv_height + $stack_gap)}]
     lappend plan [lindex $kv_banks $bank] $x $y $orient
 }
 

@@ -192,9 +192,11 @@ def check_macros(checker, placed, sizes, settings, core):
                        f"{component[0]} is {component[4]} (planned {wanted})")
     for column, (upper, lower) in (("west", (0, 1)), ("east", (2, 3))):
         upper_box, lower_box = kv[upper][1], kv[lower][1]
-        stacked = abs(upper_box[0] - lower_box[0]) < 0.01 and abs(upper_box[1] - lower_box[3]) < 0.01
+        stacked = (abs(upper_box[0] - lower_box[0]) < 0.01
+                   and abs(upper_box[1] - lower_box[3] - float(settings["KV_STACK_GAP"])) < 0.01)
         checker.report(f"KV {column} column", stacked and abs(upper_box[3] - core_top) <= FLUSH_TOLERANCE,
-                       f"banks {upper} over {lower} at x {upper_box[0]:.3f}, top {upper_box[3]:.3f} "
+                       f"banks {upper} over {lower} at x {upper_box[0]:.3f}, top {upper_box[3]:.3f}, "
+                       f"gap {upper_box[1] - lower_box[3]:.3f} "
                        f"(core top {core_top:.3f})")
     channel = kv[2][1][0] - kv[0][1][2]
     wanted_channel = float(settings["KV_CHANNEL_WIDTH"])
