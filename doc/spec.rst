@@ -514,9 +514,17 @@ where utilization counts standard cells and macros over the core. The
 macros take 13,196 um\ :sup:`2` (four 2,793, one 1,556 and two 234). After the
 scan swap the standard cells and taps of the trial netlist take about
 12,100 um\ :sup:`2`, so the core needs (12,100 + 13,196) / 0.46 = 55,000
-um\ :sup:`2`. The trial outline is a die of 261.792 x 218.160 um with a core
-of 257.472 x 213.840 um (a 2.16 um margin all round), and it is fixed at RTL
-freeze.
+um\ :sup:`2`. The outline is a die of 261.792 x 218.160 um with a core of
+257.472 x 213.840 um (a 2.16 um margin all round).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 84035d6, after the first whole sign-off runs
+called for no change to it other than the top's ``KEYS_PER_CYCLE`` default.
+The outline above is fixed with it. From here on an RTL change needs a reason
+from a report, a review or a failing test, given in its commit and in the run
+records.
 
 The four KV banks form a spine at the center, flush with the north edge.
 Banks 0 and 1 are stacked in a west column (MY, pins facing east) and banks 2

@@ -14,3 +14,5 @@ final-1,2026-12-23,84035d6+,final,0.0188,0.0,0.0069,42,2,13845,87472,route-5 reb
 signoff-2,2026-12-23,84035d6+,sign-off,0.0355,0.0,0.0036,42,2,13645,87472,final-1 signed off whole: FAIL on routing alone (2 markers at the stacked KV banks); IR 12.0 mV (1.90%); clock skew 45 ps; port skew 20 ps
 route-gap,2026-12-23,84035d6+,detailed route,,,,,0,,,trial with the KV banks of each column 96 nm apart: no router marker; 48 nm left the two macro obstructions too close
 signoff-t1,2026-12-23,52ccf47+,sign-off (slack electrical clocks),,,,,,,,route-2: slack 36 of 36 and electrical 13 of 13 passed; stopped during clocks to start the whole run
+final-2,2026-12-23,d726e18,final,0.0082,0.0,0.0018,,0,,88107,KV banks of a column 96 nm apart; make signoff BUILD_DIR=build/flow-final2 from a clean build folder
+signoff-3,2026-12-23,d726e18,sign-off,0.0191,0.0,0.0026,,0,13720,88107,final-2 signed off whole: every check passes; routing fails only on its stale pending row; IR 12.0 mV (1.90%); own checks pass
