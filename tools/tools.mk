@@ -24,6 +24,9 @@ LAYOUT_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_
 # Layout database to DEF and Verilog: $(call export_layout,odb,def,verilog)
 export_layout = ODB=$(1) DEF=$(2) VERILOG=$(3) $(LAYPNR) -exit -threads $(THREADS) flow/export.tcl
 
+# Equivalence job writer, an input of the equivalence stage
+EQUIVALENCE_JOB := tools/eqcheck_job.py
+
 # Equivalence of the placed netlist with the RTL: $(call prove,folder,netlist)
 prove = $(TIME) $(GATESYN) ref --top ulva_tka -G KEYS_PER_CYCLE=$(KEYS_PER_CYCLE) --ignore-assertions \
 	$(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
