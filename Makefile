@@ -30,7 +30,7 @@ GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/grt.tcl flow/export.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/export.tcl
 FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/final.tcl
 
-.PHONY: all test ci synth floorplan place cts grt route final gds signoff picture eqcheck early check-floorplan clean FORCE
+.PHONY: all test ci synth floorplan place cts grt route final gds signoff picture equivalence early check-floorplan clean FORCE
 
 all: place
 
@@ -38,7 +38,7 @@ all: place
 test:
 	bash scripts/ci.sh
 
-ci: place eqcheck early check-floorplan
+ci: place equivalence early check-floorplan
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.def
@@ -55,7 +55,7 @@ picture: $(BUILD_DIR)/layout.png
 $(shell mkdir -p $(STAMPS))
 $(file >$(STAMPS)/synth.command,$(call synthesize,$(SYNTH_DIR),$(KEYS_PER_CYCLE)))
 $(file >$(STAMPS)/layout.command,$(LAYOUT_MAKE))
-$(file >$(STAMPS)/eqcheck.command,$(call prove,$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/placed.v))
+$(file >$(STAMPS)/equivalence.command,$(call prove,$(BUILD_DIR)/equivalence,$(BUILD_DIR)/placed.v))
 
 define input_hash
 $(STAMPS)/$(1).hash: FORCE
@@ -70,7 +70,7 @@ $(eval $(call input_hash,cts,$(CTS_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,grt,$(GRT_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,route,$(ROUTE_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,final,$(FINAL_SCRIPTS) $(STAMPS)/layout.command))
-$(eval $(call input_hash,eqcheck,$(RTL) tools/eqcheck_job.py $(STAMPS)/eqcheck.command))
+$(eval $(call input_hash,equivalence,$(RTL) $(EQUIVALENCE_JOB) $(STAMPS)/equivalence.command))
 
 # Synthesis
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.hash
@@ -149,12 +149,12 @@ signoff: $(BUILD_DIR)/final.gds
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(BUILD_DIR)/eqcheck/passed
+equivalence: $(BUILD_DIR)/equivalence/passed
 
-$(BUILD_DIR)/eqcheck/passed: $(BUILD_DIR)/placed.def $(STAMPS)/eqcheck.hash
-	rm -rf $(BUILD_DIR)/eqcheck
-	mkdir -p $(BUILD_DIR)/eqcheck/in
-	$(call prove,$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/placed.v)
+$(BUILD_DIR)/equivalence/passed: $(BUILD_DIR)/placed.def $(STAMPS)/equivalence.hash
+	rm -rf $(BUILD_DIR)/equivalence
+	mkdir -p $(BUILD_DIR)/equivalence/in
+	$(call prove,$(BUILD_DIR)/equivalence,$(BUILD_DIR)/placed.v)
 	touch $@
 
 # Early sign-off of constraints and taps on the placed layout

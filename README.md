@@ -90,7 +90,7 @@ early sign-off and floorplan check. It ends with a line `N passed, N failed`.
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 whole sign-off and then the project's own checks (`own-*` targets). Other
 targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`,
-`picture`, `eqcheck`, `early`, `check-floorplan`. Results go to `build/`.
+`picture`, `equivalence`, `early`, `check-floorplan`. Results go to `build/`.
 
 The project needs the `signoff` command, which is the sign-off of record
 (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
