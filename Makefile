@@ -29,8 +29,24 @@ CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/cts.tcl flow/export.tcl $(C
 GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/grt.tcl flow/export.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/export.tcl
 FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/final.tcl
+HANDOFF_SCRIPTS := flow/handoff_abstract.tcl flow/handoff_timing.tcl
 
-.PHONY: all test ci synth floorplan place cts grt route final gds signoff picture equivalence early check-floorplan clean FORCE
+# Hand-off views, with parasitics from the sign-off run of the same layout
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_PARASITICS := $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/ulva_tka,.gds .v .lef .sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(LEFS)
+
+# Timing libraries of one corner, as the platform lists them: $(call corner_libraries,SS)
+corner_libraries = $(foreach vt,LVT SLVT RVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(file))) \
+	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+.PHONY: all test ci synth floorplan place cts grt route final gds handoff signoff picture equivalence early check-floorplan clean FORCE
 
 all: place
 
@@ -49,6 +65,7 @@ route: $(BUILD_DIR)/routed.def
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/layout.png
+handoff: $(HANDOFF_VIEWS)
 
 # Each stage keeps a hash of its inputs' content and of its commands, so that
 # it is redone when they change and not when they are only touched.
@@ -56,6 +73,7 @@ $(shell mkdir -p $(STAMPS))
 $(file >$(STAMPS)/synth.command,$(call synthesize,$(SYNTH_DIR),$(KEYS_PER_CYCLE)))
 $(file >$(STAMPS)/layout.command,$(LAYOUT_MAKE))
 $(file >$(STAMPS)/equivalence.command,$(call prove,$(BUILD_DIR)/equivalence,$(BUILD_DIR)/placed.v))
+$(file >$(STAMPS)/handoff.command,$(call write_views,log,script))
 
 define input_hash
 $(STAMPS)/$(1).hash: FORCE
@@ -71,6 +89,7 @@ $(eval $(call input_hash,grt,$(GRT_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,route,$(ROUTE_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,final,$(FINAL_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,equivalence,$(RTL) $(EQUIVALENCE_JOB) $(STAMPS)/equivalence.command))
+$(eval $(call input_hash,handoff,$(HANDOFF_SCRIPTS) $(CONSTRAINTS) $(HANDOFF_PARASITICS) $(STAMPS)/handoff.command))
 
 # Synthesis
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.hash
@@ -139,6 +158,40 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(BUILD_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=800 \
 		openroad -exit scripts/layout_image.tcl
+
+# Hand-off views of the final layout
+$(HANDOFF_DIR)/ulva_tka.gds: $(BUILD_DIR)/final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/ulva_tka.v: $(BUILD_DIR)/final.def
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/final.v $@
+
+$(HANDOFF_DIR)/ulva_tka.lef: $(BUILD_DIR)/final.def $(STAMPS)/handoff.hash
+	@echo "Writing the abstract"
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	LEF_FILES="$(HANDOFF_LEFS)" DEF=$< LEF_OUT=$@ \
+		$(call write_views,$(HANDOFF_LOGS)/abstract.log,flow/handoff_abstract.tcl)
+	grep "straps added" $(HANDOFF_LOGS)/abstract.log
+
+$(HANDOFF_DIR)/ulva_tka_%.spef: $(STAMPS)/handoff.hash
+	mkdir -p $(HANDOFF_DIR)
+	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
+
+# Each corner is timed in a session of its own, since with several corners
+# loaded every model gets the slow corner's clock-to-output.
+$(HANDOFF_DIR)/ulva_tka_%.lib: $(BUILD_DIR)/final.def $(HANDOFF_DIR)/ulva_tka_%.spef $(STAMPS)/handoff.hash
+	@echo "Writing the $* timing model"
+	mkdir -p $(HANDOFF_LOGS)
+	CORNER=$* LIBERTY_FILES="$(call corner_libraries,$*)" LEF_FILES="$(HANDOFF_LEFS)" DEF=$< \
+		SPEF=$(HANDOFF_DIR)/ulva_tka_$*.spef FUNCTIONAL_SDC=constraints/ulva_tka_func.sdc \
+		SDC_OUT=$(HANDOFF_LOGS)/ulva_tka_$*.sdc LIBERTY_OUT=$@ \
+		$(call write_views,$(HANDOFF_LOGS)/$*.log,flow/handoff_timing.tcl)
+	grep "worst slack" $(HANDOFF_LOGS)/$*.log
+
+$(HANDOFF_DIR)/ulva_tka.sdc: $(HANDOFF_DIR)/ulva_tka_SS.lib
+	cp $(HANDOFF_LOGS)/ulva_tka_SS.sdc $@
 
 # Whole sign-off of the final layout, then the project's own checks
 signoff: $(BUILD_DIR)/final.gds
