@@ -16,3 +16,4 @@ route-gap,2026-12-23,84035d6+,detailed route,,,,,0,,,trial with the KV banks of 
 signoff-t1,2026-12-23,52ccf47+,sign-off (slack electrical clocks),,,,,,,,route-2: slack 36 of 36 and electrical 13 of 13 passed; stopped during clocks to start the whole run
 final-2,2026-12-23,d726e18,final,0.0082,0.0,0.0018,,0,,88107,KV banks of a column 96 nm apart; make signoff BUILD_DIR=build/flow-final2 from a clean build folder
 signoff-3,2026-12-23,d726e18,sign-off,0.0191,0.0,0.0026,,0,13720,88107,final-2 signed off whole: every check passes; routing fails only on its stale pending row; IR 12.0 mV (1.90%); own checks pass
+signoff-4,2026-12-23,2480f7c,sign-off,0.0191,0.0,0.0026,,0,13720,88107,layout of final-2 signed off whole: SIGNOFF PASS; figures equal to signoff-3
