@@ -10,24 +10,25 @@ ASAP7 block at 1.0667 GHz (0.9375 ns) with seven SRAM macros, built at
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run `full3` (commit d726e18), drawn by `make picture`
+The routed layout of run `final-2` (commit d726e18), drawn by `make picture`
 (`scripts/layout_image.tcl`) from the final DEF. The four KV banks form the
 spine at the top centre, the query RAMs sit at the west edge and the sketch
 RAM at the north-east corner. `doc/placement_units.png` shows where each
 unit's cells were placed.
 
-**Status.** The whole sign-off of run `full3` (commit d726e18) failed on one
-item only: a pending row for two router markers that the run had cleared
-(`routing: nothing fails under the pending row`). Every other check passed.
-The row was removed at commit 2480f7c, and a whole sign-off of the same
-layout at that commit, `full4`, is the run of record; its verdict is in
-`runs/signoff-4.rst`. The project's own checks all passed on this layout.
+**Status: SIGNOFF PASS** in the whole sign-off run `signoff-4` (commit
+2480f7c) of the layout that `make signoff` built from a clean build folder at
+commit d726e18 (`signoff-3`), and the project's own checks passed on the
+same layout. The RTL is frozen at commit 84035d6. A single `make signoff`
+from a clean checkout of the final commit is recorded in
+`runs/signoff-5.rst` once it has run.
 
 ## Targets and results
 
-Figures from the whole sign-off run `full3` and the project's own checks on
-the same layout (commit d726e18, `make signoff BUILD_DIR=build/flow-final2`),
-and from the bench on the RTL at that commit.
+Figures from the whole sign-off runs `signoff-3` and `signoff-4` (same
+layout, same figures) and the project's own checks on that layout (commit
+d726e18, `make signoff BUILD_DIR=build/flow-final2`), and from the bench on
+the RTL at that commit.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -62,12 +63,12 @@ and its format check; the RTL of all six units, frozen at commit 84035d6; the
 testbench (twelve runs, bit-exact against the model), coverage (100% of
 lines, 99.85% of branches) and mutants (30 of 30 and 20 of 20 caught);
 constraints by mode; synthesis, floorplan, power grid, scan, clock tree,
-routing and GDS; equivalence; and the project's own checks.
+routing and GDS; equivalence; the project's own checks; and the hand-off
+views (`make handoff`: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF,
+netlist and SDC).
 
 Open:
 
-- The hand-off views other than the GDS, netlist and SDC (abstract LEF,
-  Liberty, SPEF as a make target) are not yet written by the Makefile.
 - The sorter's wirelength is judged over all its nets together. 43 of its
   5,424 nets exceed 1.3 on their own (worst 1.68).
 - A window load whose sketch rows arrive while a group is being ranked takes
@@ -75,6 +76,8 @@ Open:
   four. The bench's 1,056 is measured with the engine idle.
 - Power and IR figures rest on the macros' typical-only views and the
   specification's macro powers, so they are estimates.
+- The Liberty views leave out the clock-crossing exceptions, which the
+  timing model writer drops, and the hand-off SDC carries no port drive.
 
 ## Building and testing
 
@@ -88,7 +91,8 @@ sign-off command, and the flow through placement with its equivalence proof,
 early sign-off and floorplan check. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
-whole sign-off and then the project's own checks (`own-*` targets). Other
+whole sign-off and then the project's own checks (`own-*` targets), and
+`make handoff` then writes the hand-off views to `build/flow/handoff/`. Other
 targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`,
 `picture`, `equivalence`, `early`, `check-floorplan`. Results go to `build/`.
 
