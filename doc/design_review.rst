@@ -103,7 +103,8 @@ top-level testbench.
      - No change: budgets count from the mean clock arrival at the port
        registers, so only skew remains. ``win_valid`` and ``win_ready`` sit
        over the channel with their registers beneath.
-     - port paths at trial placement (run records)
+     - port paths at trial placement (run records), and sign-off's clocks
+       check (port registers within 16.6 ps of the mean arrival, signoff-4)
    * - D11
      - A unit's root gate opened only for activity, so a synchronously reset
        unit got no clock edge during reset and kept random or stale state.
@@ -112,7 +113,8 @@ top-level testbench.
        the synchronized reset is seen, so each branch is clocked throughout
        reset.
      - top-level assertion that all branch enables are high during reset;
-       ``reset_core``, ``reset_both``; gate-level runs from random starts
+       ``reset_core``, ``reset_both``; sign-off's gate-level runs from three
+       random starts and from all ones; the own four-state reset check
    * - D12
      - The handshake outputs fell asynchronously when ``rst_n`` fell, inside
        the setup window of neighbours that share ``clk`` and are not in
