@@ -17,3 +17,4 @@ signoff-t1,2026-12-23,52ccf47+,sign-off (slack electrical clocks),,,,,,,,route-2
 final-2,2026-12-23,d726e18,final,0.0082,0.0,0.0018,,0,,88107,KV banks of a column 96 nm apart; make signoff BUILD_DIR=build/flow-final2 from a clean build folder
 signoff-3,2026-12-23,d726e18,sign-off,0.0191,0.0,0.0026,,0,13720,88107,final-2 signed off whole: every check passes; routing fails only on its stale pending row; IR 12.0 mV (1.90%); own checks pass
 signoff-4,2026-12-23,2480f7c,sign-off,0.0191,0.0,0.0026,,0,13720,88107,layout of final-2 signed off whole: SIGNOFF PASS; figures equal to signoff-3
+signoff-5,2026-12-23,5057fdc,sign-off,0.0191,0.0,0.0026,,0,13720,88107,make signoff from a clean clone: SIGNOFF PASS; own checks pass; final DEF byte-identical to final-2

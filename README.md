@@ -16,12 +16,11 @@ spine at the top centre, the query RAMs sit at the west edge and the sketch
 RAM at the north-east corner. `doc/placement_units.png` shows where each
 unit's cells were placed.
 
-**Status: SIGNOFF PASS** in the whole sign-off run `signoff-4` (commit
-2480f7c) of the layout that `make signoff` built from a clean build folder at
-commit d726e18 (`signoff-3`), and the project's own checks passed on the
-same layout. The RTL is frozen at commit 84035d6. A single `make signoff`
-from a clean checkout of the final commit is recorded in
-`runs/signoff-5.rst` once it has run.
+**Status: signed off.** `make signoff` from a clean clone of commit 5057fdc
+gave SIGNOFF PASS, and the project's own checks passed (run `signoff-5`). The
+RTL is frozen at commit 84035d6. The figures below are those of that layout,
+which is byte-identical to the one of runs `final-2`, `signoff-3` and
+`signoff-4`.
 
 ## Targets and results
 
