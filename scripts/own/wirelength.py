@@ -12,8 +12,7 @@ LIMIT = 1.3
 PREFIX = "u_sorter."
 EXACT_PINS = 9
 NEIGHBOURS = 6
-WORST = 10
-MIN_WORST_UM = 5.0
+WORST = 20
 
 
 def sorter_cells(layout, masters):
@@ -195,16 +194,23 @@ def main():
         print("FAIL  sorter wirelength: the Steiner length is zero")
         return 1
 
-    print(f"Worst nets of at least {MIN_WORST_UM:.0f} um Steiner length:")
+    # Every sorter net must lie within the limit on its own; the aggregate
+    # is printed beside it
+    over = [row for row in rows if row[3] > 0.0 and row[2] > LIMIT * row[3]]
+    worst = sorted((row for row in rows if row[3] > 0.0), key=lambda row: row[2] / row[3], reverse=True)
+    print(f"Worst nets, short ones included:")
     print(f"  {'net':<48} {'pins':>4} {'routed um':>10} {'Steiner um':>10} {'ratio':>6}")
-    worst = sorted((row for row in rows if row[3] >= MIN_WORST_UM), key=lambda row: row[2] / row[3], reverse=True)
-    for name, pins, length, steiner in worst[:WORST]:
+    for name, pins, length, steiner in worst[:max(WORST, min(len(over), 60))]:
         print(f"  {name:<48} {pins:>4} {length:>10.2f} {steiner:>10.2f} {length / steiner:>6.2f}")
-    over = sum(1 for row in rows if row[3] > 0.0 and row[2] > LIMIT * row[3])
+    zero = sum(1 for row in rows if row[3] <= 0.0)
+    if zero:
+        print(f"{zero} nets have all their pins at one point and are not judged on their own")
     ratio = total_routed / total_steiner
-    verdict = "PASS" if ratio <= LIMIT else "FAIL"
-    print(f"{verdict}  sorter wirelength: {total_routed:.0f} um routed against {total_steiner:.0f} um Steiner over "
-          f"{len(rows)} nets, ratio {ratio:.3f} (limit {LIMIT}); {over} nets above {LIMIT} alone")
+    worst_ratio = worst[0][2] / worst[0][3] if worst else 0.0
+    verdict = "PASS" if not over else "FAIL"
+    print(f"{verdict}  sorter wirelength: {len(over)} of {len(rows)} sorter nets above {LIMIT} times their Steiner "
+          f"length (worst {worst_ratio:.2f}); aggregate {total_routed:.0f} um routed against {total_steiner:.0f} um "
+          f"Steiner, ratio {ratio:.3f}")
     return 0 if verdict == "PASS" else 1
 
 
