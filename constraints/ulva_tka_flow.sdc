@@ -8,7 +8,8 @@ set pclk_period 10000
 set apb_budget 5000
 
 source [file join $constraints_dir ulva_tka_clocks.sdc]
-source [file join $constraints_dir ulva_tka_boundary.sdc]
+source [file join $constraints_dir ulva_tka_drive.sdc]
+source [file join $constraints_dir ulva_tka_load.sdc]
 source [file join $constraints_dir ulva_tka_streams.sdc]
 source [file join $constraints_dir ulva_tka_apb.sdc]
 source [file join $constraints_dir ulva_tka_scan.sdc]

@@ -12,7 +12,8 @@ source [file join $constraints_dir ulva_tka_clocks.sdc]
 # Hold the test inputs at their functional values
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-source [file join $constraints_dir ulva_tka_boundary.sdc]
+source [file join $constraints_dir ulva_tka_drive.sdc]
+source [file join $constraints_dir ulva_tka_load.sdc]
 source [file join $constraints_dir ulva_tka_streams.sdc]
 source [file join $constraints_dir ulva_tka_apb.sdc]
 source [file join $constraints_dir ulva_tka_scan.sdc]

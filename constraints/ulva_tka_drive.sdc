@@ -1,8 +1,5 @@
-# Ulva-TKA port drive and load
+# Ulva-TKA port drive
 
 # Every input, the clocks included, is driven by a neighbour's port buffer of
 # drive 4, the size that a block's registered outputs commonly get here.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-
-# Each output drives such a buffer's input over about 50 um of wire.
-set_load 10 [all_outputs]
