@@ -36,9 +36,10 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_PARASITICS := $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/ulva_tka,.gds .v .lef .sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/ulva_tka,.gds .v .lef \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _$(corner).sdc))
 HANDOFF_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(LEFS)
+HANDOFF_SDC := constraints/ulva_tka_handoff.sdc
 
 # Timing libraries of one corner, as the platform lists them: $(call corner_libraries,SS)
 corner_libraries = $(foreach vt,LVT SLVT RVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -180,18 +181,18 @@ $(HANDOFF_DIR)/ulva_tka_%.spef: $(STAMPS)/handoff.hash
 	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
 
 # Each corner is timed in a session of its own, since with several corners
-# loaded every model gets the slow corner's clock-to-output.
-$(HANDOFF_DIR)/ulva_tka_%.lib: $(BUILD_DIR)/final.def $(HANDOFF_DIR)/ulva_tka_%.spef $(STAMPS)/handoff.hash
-	@echo "Writing the $* timing model"
+# loaded every model gets the slow corner's clock-to-output. The session
+# writes the corner's model and its SDC.
+$(HANDOFF_DIR)/ulva_tka_%.lib $(HANDOFF_DIR)/ulva_tka_%.sdc: $(BUILD_DIR)/final.def $(HANDOFF_DIR)/ulva_tka_%.spef \
+		$(STAMPS)/handoff.hash
+	@echo "Writing the $* timing model and constraints"
 	mkdir -p $(HANDOFF_LOGS)
 	CORNER=$* LIBERTY_FILES="$(call corner_libraries,$*)" LEF_FILES="$(HANDOFF_LEFS)" DEF=$< \
-		SPEF=$(HANDOFF_DIR)/ulva_tka_$*.spef FUNCTIONAL_SDC=constraints/ulva_tka_func.sdc \
-		SDC_OUT=$(HANDOFF_LOGS)/ulva_tka_$*.sdc LIBERTY_OUT=$@ \
+		SPEF=$(HANDOFF_DIR)/ulva_tka_$*.spef HANDOFF_SDC=$(HANDOFF_SDC) \
+		WRITTEN_SDC=$(HANDOFF_LOGS)/ulva_tka_$*.sdc SDC_OUT=$(HANDOFF_DIR)/ulva_tka_$*.sdc \
+		LIBERTY_OUT=$(HANDOFF_DIR)/ulva_tka_$*.lib \
 		$(call write_views,$(HANDOFF_LOGS)/$*.log,flow/handoff_timing.tcl)
-	grep "worst slack" $(HANDOFF_LOGS)/$*.log
-
-$(HANDOFF_DIR)/ulva_tka.sdc: $(HANDOFF_DIR)/ulva_tka_SS.lib
-	cp $(HANDOFF_LOGS)/ulva_tka_SS.sdc $@
+	grep "worst slack\|port delays" $(HANDOFF_LOGS)/$*.log
 
 # Whole sign-off of the final layout, then the project's own checks
 signoff: $(BUILD_DIR)/final.gds

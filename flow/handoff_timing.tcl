@@ -10,18 +10,50 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF)
 read_spef $::env(SPEF)
 
-# Read the functional constraints against the built tree. The port drive is
-# left out, because write_timing_model adds the driving cell's delay to
-# every arc and the top then counts it a second time.
+# Read the hand-off constraints against the built tree
 set ::clock_tree_built 1
-proc set_driving_cell {args} {}
-read_sdc $::env(FUNCTIONAL_SDC)
+read_sdc $::env(HANDOFF_SDC)
 
 # Report the worst slack
 puts "Timing the $::env(CORNER) corner"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Write the constraints as read and the timing model
-write_sdc -digits 6 $::env(SDC_OUT)
+# Write the timing model and the constraints as read
 write_timing_model -library_name ulva_tka_$::env(CORNER) -cell_name ulva_tka $::env(LIBERTY_OUT)
+write_sdc -digits 6 $::env(WRITTEN_SDC)
+
+# The port delays count from a register inside the block, which a top that
+# holds the timing model can't name. Count them from the clock ports with
+# this corner's clock arrival at that register folded in, so each corner
+# gets an SDC of its own.
+set written [open $::env(WRITTEN_SDC)]
+set handoff [open $::env(SDC_OUT) w]
+set pattern {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$}
+set moved 0
+while {[gets $written line] >= 0} {
+    if {[regexp $pattern $line - command direction delay options reference ports]} {
+        set side [expr {[string match "* -max *" " $options "] ? "max" : "min"}]
+        set arrival [get_property [get_pins $reference] arrival_${side}_rise]
+        if {$direction eq "input"} {
+            set delay [expr {$delay + $arrival}]
+        } else {
+            set delay [expr {$delay - $arrival}]
+        }
+        set line [format "%s %.6f %s %s" $command $delay $options $ports]
+        incr moved
+    } elseif {[string match "*-reference_pin*" $line]} {
+        error "unexpected reference pin in: $line"
+    }
+    puts $handoff $line
+
+    # State the cell libraries' units. A session whose first library is in
+    # ns then warns, where it would otherwise read every figure 1,000 times
+    # too large.
+    if {[string match "current_design *" $line]} {
+        puts $handoff "set_units -time ps -capacitance fF"
+    }
+}
+close $written
+close $handoff
+puts "Counted $moved port delays from the clock ports"
