@@ -30,6 +30,9 @@ EQUIVALENCE_JOB := tools/eqcheck_job.py
 # Hand-off views from the final layout: $(call write_views,log,script)
 write_views = $(LAYPNR) -exit -threads $(THREADS) $(2) > $(1) 2>&1
 
+# Reports on a layout from a Tcl script of OpenROAD commands: $(call report_layout,log,script)
+report_layout = $(LAYPNR) -exit -threads $(THREADS) $(2) > $(1) 2>&1
+
 # Equivalence of the placed netlist with the RTL: $(call prove,folder,netlist)
 prove = $(TIME) $(GATESYN) ref --top ulva_tka -G KEYS_PER_CYCLE=$(KEYS_PER_CYCLE) --ignore-assertions \
 	$(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
