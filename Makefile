@@ -24,7 +24,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SYNTH_SCRIPTS := $(sort $(wildcard tools/synth*.tcl)) tools/synchronizers.tcl
 FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl \
 	flow/export.tcl
-PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/stitch.tcl flow/resize.tcl flow/place.tcl flow/export.tcl
+PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/clock_gates.tcl flow/stitch.tcl flow/resize.tcl flow/place.tcl flow/export.tcl
 CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
 GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/grt.tcl flow/export.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/export.tcl
@@ -47,7 +47,7 @@ corner_libraries = $(foreach vt,LVT SLVT RVT,$(foreach file,AO_$(vt)_$(1)_nldm_2
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(file))) \
 	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-.PHONY: all test ci synth floorplan place cts grt route final gds handoff signoff picture equivalence early check-floorplan clean FORCE
+.PHONY: all test ci synth floorplan place cts grt route final gds handoff signoff clock-report picture equivalence early check-floorplan clean FORCE
 
 all: place
 
@@ -193,6 +193,18 @@ $(HANDOFF_DIR)/ulva_tka_%.lib $(HANDOFF_DIR)/ulva_tka_%.sdc: $(BUILD_DIR)/final.
 		LIBERTY_OUT=$(HANDOFF_DIR)/ulva_tka_$*.lib \
 		$(call write_views,$(HANDOFF_LOGS)/$*.log,flow/handoff_timing.tcl)
 	grep "worst slack\|port delays" $(HANDOFF_LOGS)/$*.log
+
+# Insertion delay and skew of each clock branch at SS and FF, with the
+# parasitics of the sign-off run of the same layout
+CLOCK_REPORT_DIR := $(BUILD_DIR)/clock_report
+clock-report: $(foreach corner,SS FF,$(CLOCK_REPORT_DIR)/$(corner).txt)
+
+$(CLOCK_REPORT_DIR)/%.txt: $(BUILD_DIR)/final.def $(SIGNOFF_OUT)/parasitics/%.spef scripts/clock_report.tcl
+	mkdir -p $(CLOCK_REPORT_DIR)
+	CORNER=$* LIBERTY_FILES="$(call corner_libraries,$*)" LEF_FILES="$(HANDOFF_LEFS)" DEF=$< \
+		SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef FUNCTIONAL_SDC=constraints/ulva_tka_func.sdc REPORT=$@ \
+		$(call report_layout,$(CLOCK_REPORT_DIR)/$*.log,scripts/clock_report.tcl) || { tail -20 $(CLOCK_REPORT_DIR)/$*.log; exit 1; }
+	cat $@
 
 # Whole sign-off of the final layout, then the project's own checks
 signoff: $(BUILD_DIR)/final.gds

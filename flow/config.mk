@@ -62,18 +62,28 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+
 # Hooks
 export POST_FLOORPLAN_TCL = $(ULVA_FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(ULVA_FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(ULVA_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(ULVA_FLOW_DIR)/taps.tcl
 export PDN_TCL = $(ULVA_FLOW_DIR)/pdn.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ULVA_FLOW_DIR)/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(ULVA_FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(ULVA_FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/place.tcl
 
-# Clock tree. Timing is repaired in the hook, once the constraints have been
-# read again against the built tree.
+# Clock tree, in RVT buffers of four sizes so that every level tracks the
+# others from SS to FF and leaks little. Leaves take up to 16 sinks within
+# 20 um, which a BUFx4 drives with a sharp edge. Only the trunks from the
+# unit gates get the wide and spaced rule, because the levels below run
+# through the crowded sorter and gather channel.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+	-root_buf BUFx12f_ASAP7_75t_R -sink_clustering_size 16 -sink_clustering_max_diameter 20 -apply_ndr root_only
+
+# Timing is repaired in the hook, once the constraints have been read again
+# against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export ULVA_FLOW_SDC = $(ULVA_HOME)/constraints/ulva_tka_flow.sdc
 export POST_CTS_TCL = $(ULVA_FLOW_DIR)/cts.tcl
