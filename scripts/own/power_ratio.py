@@ -158,6 +158,10 @@ def command_judge(args):
             return fail(f"only {done} of {total} pins have simulated activity in the {window} window")
     if cells["full"] <= 0.0:
         return fail("no full-load power")
+    for window in ("full", "idle"):
+        if cells[window] > 0.0:
+            print(f"Clock network in the {window} window: {power[window]['Clock']:.4f} mW, "
+                  f"{100.0 * power[window]['Clock'] / cells[window]:.1f}% of standard-cell power")
     ratio = cells["idle"] / cells["full"]
     verdict = "PASS" if ratio <= LIMIT else "FAIL"
     print(f"{verdict}  power ratio: standard-cell idle power {cells['idle']:.4f} mW is {100.0 * ratio:.1f}% "
