@@ -62,10 +62,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
-# Leave a site free beside each cell in detailed placement. Abutted pins
-# closer than two vias can stand on one M2 track made the router jog the
-# shortest sorter nets to twice their length and more.
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Hooks
 export POST_FLOORPLAN_TCL = $(ULVA_FLOW_DIR)/scan.tcl
