@@ -7,6 +7,7 @@ RTL_DIR ?= rtl
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff/ulva_tka
+SIGNOFF_ARGS ?=
 OWN_CHECKS ?=
 
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -209,7 +210,7 @@ $(CLOCK_REPORT_DIR)/%.txt: $(BUILD_DIR)/final.def $(SIGNOFF_OUT)/parasitics/%.sp
 # Whole sign-off of the final layout, then the project's own checks
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/ulva_tka.toml -j $(THREADS) --out $(SIGNOFF_OUT) -D flow=$(BUILD_DIR) || status=1; \
+	$(SIGNOFF) run signoff/ulva_tka.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) -D flow=$(BUILD_DIR) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) OWN_DEF=$(BUILD_DIR)/final.def OWN_ROUTED_DEF=$(BUILD_DIR)/final.def \
 		OWN_NETLIST=$(BUILD_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef || status=1;) \
 	exit $$status
