@@ -539,7 +539,92 @@ south-east, next to the result pins.
 Signals use M1 to M7. M8 and M9 carry only power: M1 and M2 rails, M5 and
 M6 straps, and an M8 and M9 mesh with the supply pins on M9.
 
-The ``clk`` tree starts at the south-center pin. One clock gate for each
-unit sits near the root. Control, the register crossing, stream ingest and
-the enables run on the ungated branch, with the query macros' write clock.
-Synthesis adds gates below these for enabled register banks.
+Clock structure
+~~~~~~~~~~~~~~~
+
+The ``clk`` pin is at the south centre, and the five unit clock gates stand
+beside it in the third row of the core, 3 um apart, west to east in the order
+of their units: QK, gather, sort, estimator and PV. The flow fixes them there
+before global placement, so each branch starts at the root and its trunk
+leaves toward its unit. Control, the register crossing, stream ingest, the
+enable registers and the query RAMs' write port run on the free-running
+branch. Synthesis adds clock gates below these for enabled register banks.
+
+The tree is built from RVT buffers only (BUFx4, BUFx6f, BUFx8 and BUFx12f,
+with a BUFx12f at the root). One threshold voltage at every level keeps the
+branches in step from SS to FF, and RVT leaks least of the three used here.
+A leaf drives up to 16 sinks within 20 um, so that the tree builder's
+largest slew at a register stays near 43 ps at SS. The double-width, double-spacing rule goes on the trunk
+levels only, because the levels below run through the crowded channel
+between the KV columns. The macro clock pins are sinks of the tree builder,
+which balances them with the registers of their branch.
+
+Scan chains are stitched branch by branch and, within a branch, clock net
+by clock net, so that neighbours in a chain share a clock gate or a leaf and
+see little skew.
+
+The table gives the insertion delay (mean arrival at the register clock
+pins, midway between early and late) and the skew of each branch, from run
+signoff-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - SS mean (ps)
+     - SS skew (ps)
+     - FF mean (ps)
+     - FF skew (ps)
+   * - free-running ``clk``
+     - 1512
+     - 359
+     - 32
+     - 202
+     - 22
+   * - estimator
+     - 776
+     - 367
+     - 24
+     - 203
+     - 11
+   * - sorter
+     - 1440
+     - 376
+     - 31
+     - 207
+     - 21
+   * - gather, with the KV banks
+     - 4060
+     - 365
+     - 32
+     - 194
+     - 22
+   * - QK, with the query RAMs' read port
+     - 5111
+     - 357
+     - 34
+     - 190
+     - 23
+   * - PV
+     - 4001
+     - 348
+     - 31
+     - 190
+     - 22
+   * - ``pclk``
+     - 87
+     - 104
+     - 12
+     - 56
+     - 5
+   * - ``clk``, all branches
+     - 16900
+     - 359
+     - 51
+     - 194
+     - 36
+
+The clock network takes 38.0% (14.7 of 38.6 mW) of the standard-cell power at TT in the
+workload's full-load window and 61.7% (1.35 of 2.18 mW) in its idle window (signoff-7, own
+power check).

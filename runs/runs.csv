@@ -18,3 +18,12 @@ final-2,2026-12-23,d726e18,final,0.0082,0.0,0.0018,,0,,88107,KV banks of a colum
 signoff-3,2026-12-23,d726e18,sign-off,0.0191,0.0,0.0026,,0,13720,88107,final-2 signed off whole: every check passes; routing fails only on its stale pending row; IR 12.0 mV (1.90%); own checks pass
 signoff-4,2026-12-23,2480f7c,sign-off,0.0191,0.0,0.0026,,0,13720,88107,layout of final-2 signed off whole: SIGNOFF PASS; figures equal to signoff-3
 signoff-5,2026-12-23,5057fdc,sign-off,0.0191,0.0,0.0026,,0,13720,88107,make signoff from a clean clone: SIGNOFF PASS; own checks pass; final DEF byte-identical to final-2
+handoff-1,2026-12-23,975ed8a,hand-off,,,,,,,,views of signoff-5 read on the timing model and the netlist; model within 0.8 ps of the block; one SDC a corner with the port delays counted from the clock ports
+c1,2026-12-23,8a0744c+,final,0.0269,0.0,0.0044,,,,,unit gates at the clk pin; chosen tree cells and clusters; scan chains by branch and clock net; 6346 hold buffers; sign-off slack check +37.5 ps and +6.0 ps; 39 sorter nets above 1.3
+c2,2026-12-23,8a0744c+,global route,0.0124,0.0,0.0100,18,,,,c1 with the sorter in a region between the KV columns: global route overflowed (4530 nets across 3157 tracks)
+c3,2026-12-23,8a0744c+,final,0.0292,0.0,0.0048,,,,,c1 with the sorter in a region east of the east KV column: 684 sorter nets above 1.3 (worst 12.0)
+c4,2026-12-23,8a0744c+,final,0.0137,0.0,0.0023,,,,,c1 with a site of padding in detailed placement: 20 sorter nets above 1.3; sign-off slack check hold -0.3 ps at FF
+c5,2026-12-23,8a0744c+,final,0.0277,0.0,-0.0001,,,,,c4 with a hold margin of 6 ps: routed hold -0.1 ps in the flow; 6124 hold buffers
+c6,2026-12-23,8a0744c+,final,,,,,,,,c4 with a hold margin of 12 ps: sign-off slack check setup +13.5 ps and hold -2.6 ps
+signoff-6,2026-12-23,2517e4f,sign-off,0.0197,0.0,-0.0003,,0,,81342,c4's layout signed off whole from a commit that still held the padding (replaced by 190202c and bbf1e8d): FAIL on slack (hold -0.3 ps at a KV bank's write data); own wirelength 20 nets; power ratio 5.7%
+signoff-7,2026-12-23,bbf1e8d,sign-off,0.0375,0.0,0.0060,,0,13502,81169,make signoff from a clean clone: SIGNOFF PASS; own wirelength fails on 39 nets (pending); DEF byte-identical to c1; 6346 hold buffers
