@@ -5,8 +5,9 @@ Ulva-TKA integration
 SRAM macros, its power grid up to M9 and its clock trees inside. You place it
 as a hard macro and connect three streams, an APB port, two clocks, two
 resets, the scan ports and the supplies. The views and figures in this guide
-come from run signoff-5, a rebuild from a clean checkout that gave SIGNOFF
-PASS. The figures that a later layout can change are collected under
+come from run signoff-7, a rebuild from a clean checkout in which the
+sign-off command gave SIGNOFF PASS and one of the project's own checks (the
+sorter wirelength) failed. The figures that a later layout can change are collected under
 `Figures for integration`_, each with the run that produced it.
 
 Hand-off views
@@ -16,7 +17,7 @@ Hand-off views
 ``build/flow/handoff/`` and the log of each session to
 ``build/flow/handoff_logs/``. It takes the parasitics from the sign-off
 extraction, so ``make signoff`` must run first. The views described here were
-written in signoff-5.
+written in signoff-7.
 
 .. list-table::
    :header-rows: 1
@@ -320,16 +321,16 @@ opens every clock gate and shifts the 16 chains (the Ulva-TKA interface,
 section Test mode, which also lists the registers that are left off them).
 
 Chain 0 holds the ``pclk`` registers and shifts on ``pclk``. Chains 1 to 15
-hold the ``clk`` registers and shift on ``clk``. The chains are stitched by
-location after global placement, so their lengths and order follow the
-layout. The kit's scan flop has only an inverted output, so each flop passes
+hold the ``clk`` registers and shift on ``clk``. The chains are stitched after global
+placement, branch by branch and clock net by clock net, so their order
+follows the clock tree and the layout. The kit's scan flop has only an inverted output, so each flop passes
 on the complement of what it holds, and a chain with an odd number of flops
 inverts its data. The chain lengths and the chains that invert are given under
 `Figures for integration`_.
 
 The project's scan shift simulation of the routed netlist, without cell
 delays and with a 5 ns clock, passed every bit through all 16 chains in
-signoff-5. Shift timing at 200 MHz rests on the sign-off of the shift mode.
+signoff-7. Shift timing at 200 MHz rests on the sign-off of the shift mode.
 Capture, with ``test_mode`` high and ``scan_en`` low, is neither a timed mode
 nor simulated, and no test patterns are part of the hand-off.
 
@@ -376,70 +377,73 @@ specified macro powers.
    * - Figure
      - Value
      - Run
-   * - Worst setup slack at SS, both modes (a ``win_data`` input into its
-       port register)
-     - +19.1 ps
-     - signoff-5, sign-off
-   * - Worst hold slack at FF, both modes (a path into a KV bank)
-     - +2.6 ps, estimate
-     - signoff-5, sign-off
+   * - Worst setup slack at SS, both modes (inside the estimator)
+     - +37.5 ps
+     - signoff-7, sign-off
+   * - Worst hold slack at FF, both modes (``apb_paddr[4]`` into its port
+       register)
+     - +6.0 ps
+     - signoff-7, sign-off
    * - Worst slack in the timing model sessions, without port drive
-     - setup +28.5 ps at SS, hold +2.1 ps at FF
-     - signoff-5, hand-off
-   * - ``clk`` insertion delay to the port registers (mean), SS, TT and FF
-     - 379 ps, 268 ps, 205 ps
-     - signoff-5, sign-off
-   * - ``pclk`` insertion delay to the port registers (mean), SS, TT and FF
-     - 119 ps, 84 ps, 64 ps
-     - signoff-5, sign-off
+     - setup +37.3 ps at SS, hold -2.7 ps at FF and -0.6 ps at TT, on
+       ``scan_in`` into the first flop of its chain. Without the assumed
+       BUFx4 driver the scan input needs about 4 ps more of external delay
+       for hold at FF.
+     - signoff-7, hand-off
+   * - ``clk`` insertion delay to all registers (mean), SS and FF
+     - 359 ps, 194 ps
+     - signoff-7, clock report
+   * - ``pclk`` insertion delay to all registers (mean), SS and FF
+     - 104 ps, 56 ps
+     - signoff-7, clock report
    * - ``clk`` clock-tree path in the SS timing model, at zero input slew
-     - 318 ps (earliest) to 383 ps (latest)
-     - signoff-5, hand-off
+     - 307 ps (earliest) to 388 ps (latest)
+     - signoff-7, hand-off
    * - Standard-cell power at SS, workload
-     - 30.0 mW (clock 8.5, registers 11.1, logic 10.4)
-     - signoff-5, sign-off
+     - 32.6 mW (clock 11.5, registers 11.1, logic 10.0)
+     - signoff-7, sign-off
    * - Macro power at SS, workload
-     - 69.4 mW, estimate (27.4 mW from the kit's typical views and 42.0 mW
-       specified)
-     - signoff-5, sign-off
+     - 69.4 mW, estimate (from the kit's typical views and the specified
+       macro powers)
+     - signoff-7, sign-off
    * - Block power at SS, workload
-     - 99.4 mW, estimate
-     - signoff-5, sign-off
+     - 102.1 mW, estimate
+     - signoff-7, sign-off
    * - Standard-cell power at TT, full load
-     - 35.1 mW
-     - signoff-5, own check
+     - 38.6 mW (clock 14.7)
+     - signoff-7, own check
    * - Standard-cell power at TT, idle
-     - 1.84 mW, 5.2% of full load (limit 15%)
-     - signoff-5, own check
+     - 2.18 mW, 5.7% of full load (limit 15%)
+     - signoff-7, own check
    * - Specified macro power for IR analysis
      - 8 mW for each of the four 256x256, 4 mW for the 64x256, 3 mW for
        each of the two 64x64, all estimates
      - specification
    * - Static drop at SS on ``VDD``
-     - 12.0 mV (1.90%), estimate, worst at ``u_query_ram0`` (6.34, 123.12 um)
-     - signoff-5, sign-off
+     - 12.0 mV (1.91%), estimate
+     - signoff-7, sign-off
    * - Static drop at SS on ``VSS``
      - 9.8 mV (1.56%), estimate
-     - signoff-5, sign-off
+     - signoff-7, sign-off
    * - Static drop left for the chip within the specification's limit
-     - 0.6 mV (0.10%) on ``VDD``, 2.8 mV (0.44%) on ``VSS``, estimates
-     - from signoff-5
+     - 0.6 mV (0.09%) on ``VDD``, 2.8 mV (0.44%) on ``VSS``, estimates
+     - from signoff-7
    * - Scan chain lengths
      - 82 flops in chain 0, 1,126 in chains 1, 2, 4, 6, 8, 10, 12 and 14,
        and 1,127 in chains 3, 5, 7, 9, 11, 13 and 15
-     - signoff-5, own check
+     - signoff-7, own check
    * - Chains that invert their data
      - 3, 5, 7, 9, 11, 13 and 15
-     - signoff-5, own check
+     - signoff-7, own check
    * - Cycles per group, workload with bank conflicts
      - 256
-     - signoff-5, testbench ``workload``
+     - signoff-7, testbench ``workload``
    * - Cycles per group without bank conflicts
      - 256
-     - signoff-5, testbench ``conflict_free``
+     - signoff-7, testbench ``conflict_free``
    * - Window load into an idle engine
      - 1,056 cycles
-     - signoff-5, testbench ``workload``
+     - signoff-7, testbench ``workload``
 
 What was not checked
 --------------------

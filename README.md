@@ -10,73 +10,83 @@ ASAP7 block at 1.0667 GHz (0.9375 ns) with seven SRAM macros, built at
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run `final-2` (commit d726e18), drawn by `make picture`
+The routed layout of run `signoff-7` (commit bbf1e8d), drawn by `make picture`
 (`scripts/layout_image.tcl`) from the final DEF. The four KV banks form the
 spine at the top centre, the query RAMs sit at the west edge and the sketch
 RAM at the north-east corner. `doc/placement_units.png` shows where each
-unit's cells were placed.
+unit's cells were placed in an earlier layout (`final-2`).
 
-**Status: signed off.** `make signoff` from a clean clone of commit 5057fdc
-gave SIGNOFF PASS, and the project's own checks passed (run `signoff-5`). The
-RTL is frozen at commit 84035d6. The figures below are those of that layout,
-which is byte-identical to the one of runs `final-2`, `signoff-3` and
-`signoff-4`.
+**Status: release 1.0, not signed off.** `make signoff` from a clean clone of
+commit bbf1e8d gave SIGNOFF PASS from the sign-off command, and five of the
+project's six own checks passed (run `signoff-7`). The sorter wirelength
+check fails: 39 of the sorter's 5,373 nets route above 1.3 times their
+Steiner length. It is listed in `signoff/pending` after three attempts
+(`runs/closure-1.rst`), so the block is not signed off. The release run
+(`release-1`) is in `runs/release-1.rst`. The RTL is frozen at commit 84035d6.
 
 ## Targets and results
 
-Figures from the whole sign-off runs `signoff-3` and `signoff-4` (same
-layout, same figures) and the project's own checks on that layout (commit
-d726e18, `make signoff BUILD_DIR=build/flow-final2`), and from the bench on
-the RTL at that commit.
+Figures from run `signoff-7` (commit bbf1e8d): the whole sign-off, the
+project's own checks on its layout, `make clock-report`, and the bench on
+the RTL.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup at SS, both modes | 0.9375 ns, 28 ps uncertainty, 5% derate | +19.1 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +2.6 ps |
+| Core clock, setup at SS, both modes | 0.9375 ns, 28 ps uncertainty, 5% derate | +37.5 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +6.0 ps |
 | Sustained throughput with bank conflicts | at most 280 cycles a group | 256 (bench `workload`) |
 | Throughput without conflicts | 256 cycles a group | 256 (bench `conflict_free`) |
 | Window load | 1,056 cycles | 1,056 (bench `workload`) |
 | Ranking after the last sketch read | at most 14 cycles | 12 at W = 4 (RTL assertion in every run) |
 | Merge loop | 4 cycles | 4 (RTL assertion in every run) |
-| Port registers against the mean clock arrival | ASAP7: 5% or 30 ps | within 16.6 ps |
-| Clock skew, clock slew at TT | slew 60 ps | 39 ps, 29 ps |
-| Static IR drop at SS, per rail | 2% (12.6 mV) | 1.90% (12.0 mV), estimate (typical macro views and stated macro powers) |
-| SLVT share of cells | at most 28% | 5.3% (own check) |
-| Standard-cell idle power at TT | at most 15% of full load | 5.2%: 1.84 of 35.1 mW (own check) |
-| Sorter wirelength against Steiner length | at most 1.3 | 1.031 over 5,424 nets (own check); 43 nets above 1.3 alone |
-| Utilization | 46% at the floorplan | 46.0% at the floorplan, 49.2% final |
-| Outline | 1.2:1 | die 261.792 x 218.160 um |
+| Port registers against the mean clock arrival | ASAP7: 5% or 30 ps | within 22.4 ps |
+| Clock skew, clock slew at TT | slew 60 ps | 51 ps, 23 ps (sign-off); per branch in the specification, section Clock structure |
+| Static IR drop at SS, per rail | 2% (12.6 mV) | 1.91% (12.0 mV), estimate (typical macro views and stated macro powers) |
+| SLVT share of cells | at most 28% | 5.5% (own check) |
+| Standard-cell idle power at TT | at most 15% of full load | 5.7%: 2.18 of 38.6 mW (own check) |
+| Sorter nets against their Steiner length | each at most 1.3 | **missed**: 39 of 5,373 nets above 1.3, worst 3.58, aggregate 1.026 (own check, pending) |
+| Utilization | 46% at the floorplan | 46.0% at the floorplan, 48.9% final |
+| Outline | 1.2:1, die fixed at RTL freeze | die 261.792 x 218.160 um (57,113 um2) |
 | Macro area | at least 13,196 um2 | 13,196 um2 |
-| Cells | about 50,000, ceiling 100,000 | 64,615 synthesized, 88,107 placed with scan, tree, hold buffers, taps |
+| Cells | about 50,000, ceiling 100,000 | 64,615 synthesized, 81,169 placed with scan, tree, 6,346 hold buffers, taps |
 | DRC, LVS, router markers | clean | clean, clean, 0 |
 | Scan | 16 chains, shift at 200 MHz | 82 and 15 x 1,126 or 1,127 flops, shift simulation passes (own check) |
-| Power at SS, workload | | 99.4 mW, 69.4 mW of it the macros' stated power (estimate) |
+| Power at SS, workload | | 102.1 mW, 69.4 mW of it the macros (estimate) |
 
-The hold margin at FF (2.6 ps) and the IR drop (0.6 mV to spare) are the
-thinnest margins.
+The IR drop (0.6 mV to spare) is the thinnest margin.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review; the reference model
 and its format check; the RTL of all six units, frozen at commit 84035d6; the
-testbench (twelve runs, bit-exact against the model), coverage (100% of
-lines, 99.85% of branches) and mutants (30 of 30 and 20 of 20 caught);
+testbench (twelve runs, bit-exact against the model), coverage and mutants;
 constraints by mode; synthesis, floorplan, power grid, scan, clock tree,
-routing and GDS; equivalence; the project's own checks; and the hand-off
-views (`make handoff`: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF,
-netlist and SDC).
+routing and GDS; equivalence; the clock structure (unit gates at the clock
+pin, chosen tree cells and clusters, a report per branch); scan chains
+ordered by branch and clock net, which halved the hold buffers; five of the
+six own checks; the hand-off views (`make handoff`: GDS, abstract LEF,
+netlist, and Liberty, SPEF and SDC at SS, TT and FF), read once as chip
+integration would (`runs/handoff-1.rst`); and the integration notes
+(`doc/integration.rst`).
 
 Open:
 
-- The sorter's wirelength is judged over all its nets together. 43 of its
-  5,424 nets exceed 1.3 on their own (worst 1.68).
+- Sorter wirelength, net by net: 39 nets above 1.3 (pending). Most are
+  lanes that the placer splits across the east KV bank, which route over it
+  with detours, and sub-micron nets between abutted cells. A region for the
+  sorter overflowed the channel or crowded the estimator, and padding for pin
+  access cost hold at the KV banks (`runs/closure-1.rst`).
+- The new clock tree takes more power than the stock one (clock 14.7 against
+  10.7 mW at TT, full load), and its unit branches arrive up to 28 ps apart
+  at SS.
 - A window load whose sketch rows arrive while a group is being ranked takes
   up to 1,067 cycles, because the sketch macro's port is busy one cycle in
   four. The bench's 1,056 is measured with the engine idle.
 - Power and IR figures rest on the macros' typical-only views and the
   specification's macro powers, so they are estimates.
 - The Liberty views leave out the clock-crossing exceptions, which the
-  timing model writer drops, and the hand-off SDC carries no port drive.
+  timing model writer drops. Each corner's hand-off SDC is right at that
+  corner only.
 
 ## Building and testing
 
@@ -93,7 +103,7 @@ early sign-off and floorplan check. It ends with a line `N passed, N failed`.
 whole sign-off and then the project's own checks (`own-*` targets), and
 `make handoff` then writes the hand-off views to `build/flow/handoff/`. Other
 targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`,
-`picture`, `equivalence`, `early`, `check-floorplan`. Results go to `build/`.
+`picture`, `clock-report`, `equivalence`, `early`, `check-floorplan`. Results go to `build/`.
 
 The project needs the `signoff` command, which is the sign-off of record
 (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
@@ -107,5 +117,6 @@ are in [tools/README.rst](tools/README.rst).
   pipeline, unit interfaces, clocks and resets, floorplan and RTL freeze.
 - `doc/interface.rst`: ports, streams, registers and resets.
 - `doc/design_review.rst`: the design review's findings and what covers each.
+- `doc/integration.rst`: integration notes for the chip: views, pins, supplies, budgets, resets, scan and figures.
 - `runs/`: the table of runs (`runs.csv`), the recorded sign-off figures
   (`signoff.csv`) and a record of each run that decided something.
