@@ -115,6 +115,6 @@ branches was not tried.
 What went unchecked
 -------------------
 
-``signoff run --release`` ran on this layout afterwards (release-1). The
+``signoff run --release`` ran on this layout afterwards (runs/release-1.rst). The
 sorter wirelength item stays open, with its three attempts in
 runs/closure-1.rst.

@@ -21,8 +21,12 @@ commit bbf1e8d gave SIGNOFF PASS from the sign-off command, and five of the
 project's six own checks passed (run `signoff-7`). The sorter wirelength
 check fails: 39 of the sorter's 5,373 nets route above 1.3 times their
 Steiner length. It is listed in `signoff/pending` after three attempts
-(`runs/closure-1.rst`), so the block is not signed off. The release run
-(`release-1`) is in `runs/release-1.rst`. The RTL is frozen at commit 84035d6.
+(`runs/closure-1.rst`), so the block is not signed off. Under the release
+bars the sign-off command also passed on that layout (`runs/release-1.rst`),
+since it does not judge the project's own checks. Release 1.0 is the commit
+tagged `release-1.0`, which adds only documents and records to bbf1e8d; no
+separate clean-clone run of the tagged commit was made. The RTL is frozen at
+commit 84035d6.
 
 ## Targets and results
 
