@@ -48,7 +48,8 @@ corner_libraries = $(foreach vt,LVT SLVT RVT,$(foreach file,AO_$(vt)_$(1)_nldm_2
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(file))) \
 	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-.PHONY: all test ci synth floorplan place cts grt route final gds handoff signoff clock-report picture equivalence early check-floorplan clean FORCE
+.PHONY: all test ci synth floorplan place cts grt route final gds handoff signoff clock-report picture equivalence \
+	equivalence-final early check-floorplan clean FORCE
 
 all: place
 
@@ -213,6 +214,7 @@ signoff: $(BUILD_DIR)/final.gds
 	$(SIGNOFF) run signoff/ulva_tka.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) -D flow=$(BUILD_DIR) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) OWN_DEF=$(BUILD_DIR)/final.def OWN_ROUTED_DEF=$(BUILD_DIR)/final.def \
 		OWN_NETLIST=$(BUILD_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef || status=1;) \
+	$(MAKE) equivalence-final || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
@@ -222,6 +224,16 @@ $(BUILD_DIR)/equivalence/passed: $(BUILD_DIR)/placed.def $(STAMPS)/equivalence.h
 	rm -rf $(BUILD_DIR)/equivalence
 	mkdir -p $(BUILD_DIR)/equivalence/in
 	$(call prove,$(BUILD_DIR)/equivalence,$(BUILD_DIR)/placed.v)
+	touch $@
+
+# Equivalence of the final netlist with the RTL, with the clock tree, the
+# repairs and the hold buffers in it
+equivalence-final: $(BUILD_DIR)/equivalence_final/passed
+
+$(BUILD_DIR)/equivalence_final/passed: $(BUILD_DIR)/final.def $(STAMPS)/equivalence.hash
+	rm -rf $(BUILD_DIR)/equivalence_final
+	mkdir -p $(BUILD_DIR)/equivalence_final/in
+	$(call prove,$(BUILD_DIR)/equivalence_final,$(BUILD_DIR)/final.v)
 	touch $@
 
 # Early sign-off of constraints and taps on the placed layout

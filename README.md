@@ -104,10 +104,12 @@ sign-off command, and the flow through placement with its equivalence proof,
 early sign-off and floorplan check. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
-whole sign-off and then the project's own checks (`own-*` targets), and
-`make handoff` then writes the hand-off views to `build/flow/handoff/`. Other
-targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`,
-`picture`, `clock-report`, `equivalence`, `early`, `check-floorplan`. Results go to `build/`.
+whole sign-off, then the project's own checks (`own-*` targets) and the
+equivalence proof of the final netlist against the RTL
+(`equivalence-final`), and `make handoff` then writes the hand-off views to
+`build/flow/handoff/`. Other targets: `synth`, `floorplan`, `place`, `cts`,
+`route`, `final`, `gds`, `picture`, `clock-report`, `equivalence` (the
+placed netlist), `early`, `check-floorplan`. Results go to `build/`.
 
 The project needs the `signoff` command, which is the sign-off of record
 (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
