@@ -7,7 +7,10 @@ as a hard macro and connect three streams, an APB port, two clocks, two
 resets, the scan ports and the supplies. The views and figures in this guide
 come from run signoff-7, a rebuild from a clean checkout in which the
 sign-off command gave SIGNOFF PASS and one of the project's own checks (the
-sorter wirelength) failed. The figures that a later layout can change are collected under
+sorter wirelength) failed. Release 1.0 (tag ``release-1.0``) was rebuilt
+from a clean clone of its own commit in run release-2, with the same layout
+byte for byte, the same figures, and the same views apart from the date
+stamps in the GDS and SPEF files. The figures that a later layout can change are collected under
 `Figures for integration`_, each with the run that produced it.
 
 Hand-off views
@@ -17,7 +20,7 @@ Hand-off views
 ``build/flow/handoff/`` and the log of each session to
 ``build/flow/handoff_logs/``. It takes the parasitics from the sign-off
 extraction, so ``make signoff`` must run first. The views described here were
-written in signoff-7.
+written in signoff-7 and again in release-2.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +456,8 @@ back the pins and obstructions of the abstract and the pins and arcs of the
 timing models. The abstract carries no antenna data, and the sign-off
 antenna check does not apply to this kit, so antenna effects on the nets
 that cross the block's edge are unchecked.
+
+The sign-off command's DRC runs its deck on a sample of 119 of the die's 594
+windows a run. The default draw and six more (release-2) found no marker in
+the rules it judges; the windows that no draw reached have not been
+checked, and 14 rules that stock blocks also break are not judged.

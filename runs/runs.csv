@@ -28,3 +28,4 @@ c6,2026-12-23,8a0744c+,final,,,,,,,,c4 with a hold margin of 12 ps: sign-off sla
 signoff-6,2026-12-23,2517e4f,sign-off,0.0197,0.0,-0.0003,,0,,81342,c4's layout signed off whole from a commit that still held the padding (replaced by 190202c and bbf1e8d): FAIL on slack (hold -0.3 ps at a KV bank's write data); own wirelength 20 nets; power ratio 5.7%
 signoff-7,2026-12-23,bbf1e8d,sign-off,0.0375,0.0,0.0060,,0,13502,81169,make signoff from a clean clone: SIGNOFF PASS; own wirelength fails on 39 nets (pending); DEF byte-identical to c1; 6346 hold buffers
 release-1,2026-12-23,bbf1e8d,sign-off --release,0.0375,0.0,0.0060,,0,13502,81169,signoff-7's layout under the release bars: SIGNOFF PASS (29 passed); the own wirelength item stays pending
+release-2,2026-12-23,acaff7c,sign-off,0.0375,0.0,0.0060,,0,13502,81169,make signoff and make handoff from a clean clone of the release-1.0 commit: SIGNOFF PASS (29 passed with record); own wirelength fails on 39 nets (pending); DEF byte-identical to signoff-7; views equal apart from dates

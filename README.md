@@ -10,29 +10,35 @@ ASAP7 block at 1.0667 GHz (0.9375 ns) with seven SRAM macros, built at
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run `signoff-7` (commit bbf1e8d), drawn by `make picture`
+The routed layout of run `release-2` (commit acaff7c; the same image as
+run `signoff-7`), drawn by `make picture`
 (`scripts/layout_image.tcl`) from the final DEF. The four KV banks form the
 spine at the top centre, the query RAMs sit at the west edge and the sketch
 RAM at the north-east corner. `doc/placement_units.png` shows where each
 unit's cells were placed in an earlier layout (`final-2`).
 
-**Status: release 1.0, not signed off.** `make signoff` from a clean clone of
-commit bbf1e8d gave SIGNOFF PASS from the sign-off command, and five of the
-project's six own checks passed (run `signoff-7`). The sorter wirelength
-check fails: 39 of the sorter's 5,373 nets route above 1.3 times their
-Steiner length. It is listed in `signoff/pending` after three attempts
-(`runs/closure-1.rst`), so the block is not signed off. Under the release
-bars the sign-off command also passed on that layout (`runs/release-1.rst`),
-since it does not judge the project's own checks. Release 1.0 is the commit
-tagged `release-1.0`, which adds only documents and records to bbf1e8d; no
-separate clean-clone run of the tagged commit was made. The RTL is frozen at
-commit 84035d6.
+**Status: release 1.0, not signed off.** Release 1.0 is commit acaff7c,
+tagged `release-1.0`. `make signoff` and then `make handoff` from a clean
+clone of that commit (run `release-2`, `runs/release-2.rst`) gave SIGNOFF
+PASS from the sign-off command (29 passed, its record check among them), and
+five of the project's six own checks passed. The sorter wirelength check
+fails: 39 of the sorter's 5,373 nets route above 1.3 times their Steiner
+length. It is listed in `signoff/pending` after three attempts
+(`runs/closure-1.rst`), so the block is not signed off. The final DEF of
+release-2 is byte-identical to that of run `signoff-7` (commit bbf1e8d), and
+its hand-off views equal signoff-7's apart from date stamps. Under the
+release bars the sign-off command also passed on that layout
+(`runs/release-1.rst`), since it does not judge the project's own checks.
+The commits after the tag add the records of release-2 and the equivalence
+proof of the final netlist (`make equivalence-final`); they change no input
+of the layout. The RTL is frozen at commit 84035d6.
 
 ## Targets and results
 
-Figures from run `signoff-7` (commit bbf1e8d): the whole sign-off, the
-project's own checks on its layout, `make clock-report`, and the bench on
-the RTL.
+Figures from run `release-2` (commit acaff7c, tag `release-1.0`): the
+whole sign-off, the project's own checks on its layout, `make clock-report`,
+and the bench on the RTL. Every figure equals that of run `signoff-7`
+(commit bbf1e8d), which built the same layout.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -53,7 +59,7 @@ the RTL.
 | Outline | 1.2:1, die fixed at RTL freeze | die 261.792 x 218.160 um (57,113 um2) |
 | Macro area | at least 13,196 um2 | 13,196 um2 |
 | Cells | about 50,000, ceiling 100,000 | 64,615 synthesized, 81,169 placed with scan, tree, 6,346 hold buffers, taps |
-| DRC, LVS, router markers | clean | clean, clean, 0 |
+| DRC, LVS, router markers | clean | 0 judged markers in seven draws of 119 of 594 windows, clean, 0 |
 | Scan | 16 chains, shift at 200 MHz | 82 and 15 x 1,126 or 1,127 flops, shift simulation passes (own check) |
 | Power at SS, workload | | 102.1 mW, 69.4 mW of it the macros (estimate) |
 
@@ -65,13 +71,15 @@ Closed: the specification, interface and design review; the reference model
 and its format check; the RTL of all six units, frozen at commit 84035d6; the
 testbench (twelve runs, bit-exact against the model), coverage and mutants;
 constraints by mode; synthesis, floorplan, power grid, scan, clock tree,
-routing and GDS; equivalence; the clock structure (unit gates at the clock
+routing and GDS; equivalence of the placed and the final netlist with the
+RTL; the clock structure (unit gates at the clock
 pin, chosen tree cells and clusters, a report per branch); scan chains
 ordered by branch and clock net, which halved the hold buffers; five of the
 six own checks; the hand-off views (`make handoff`: GDS, abstract LEF,
 netlist, and Liberty, SPEF and SDC at SS, TT and FF), read once as chip
-integration would (`runs/handoff-1.rst`); and the integration notes
-(`doc/integration.rst`).
+integration would (`runs/handoff-1.rst`); the integration notes (`doc/integration.rst`); and
+release 1.0, rebuilt from a clean clone of its commit with the same layout
+(`runs/release-2.rst`).
 
 Open:
 
@@ -91,6 +99,16 @@ Open:
 - The Liberty views leave out the clock-crossing exceptions, which the
   timing model writer drops. Each corner's hand-off SDC is right at that
   corner only.
+- DRC is judged on samples. The sign-off command's deck runs on 119 of the
+  die's 594 windows in a run, and 14 rules that stock blocks also break
+  (about 117,000 markers) are not judged. On release 1.0's GDS the default
+  draw and six more (seeds 1 to 6) all passed with 0 judged markers; draws
+  overlap, and the rest of the die has not been checked (`runs/release-2.rst`).
+- The sign-off command's equivalence check leaves 40 of its 52,942 compare
+  points (the estimator's score registers) to 20,000 random cycles. The
+  project's own proof of the final netlist (`make equivalence-final`) proved
+  all of its 1,993 compare points on release 1.0's netlist
+  (`runs/release-2.rst`).
 
 ## Building and testing
 
