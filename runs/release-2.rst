@@ -167,7 +167,10 @@ macro pins and 15 register inputs, with none open or skipped and no
 instance dropped. It rests on no random simulation. The estimator's score
 registers are not compare points of their own in this proof, since the
 registers are left free, but every output and macro pin that they feed is
-one.
+one. The proof of the placed netlist (``make equivalence``) reports 6,844
+instances dropped from the candidate: they are the 6,844 tap cells that
+``placed.v`` lists and the proof ignores. ``final.v`` lists no tap cells, so
+its proof drops none.
 
 The same proof, run on a copy of the final netlist with one gate changed
 (``remap10378`` from AND2x2 to OR2x2), failed:
