@@ -10,7 +10,7 @@ UTILIZATION_TOLERANCE = 2.0
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.01
 FLUSH_TOLERANCE = 0.3
-CHANNEL_TOLERANCE = 1.0
+POSITION_TOLERANCE = 0.01
 CLOCK_PIN_TOLERANCE = 5.0
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
@@ -29,6 +29,7 @@ PIN_SIDES = [
 ]
 
 KV_BANK = "fakeram7_256x256"
+FENCES = (("sorter", "SORTER_REGION"), ("estimator", "ESTIMATOR_REGION"), ("pv", "PV_REGION"))
 SKETCH_RAM = "fakeram7_64x256"
 QUERY_RAM = "fakeregfile_64x64"
 
@@ -77,7 +78,8 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "rows": [], "special_layers": {}, "net_layers": set()}
+    design = {"components": [], "pins": [], "rows": [], "special_layers": {}, "net_layers": set(),
+              "regions": {}, "region_members": {}}
     section = None
     body = []
     with open(path) as source:
@@ -94,7 +96,7 @@ def read_def(path):
                     design["die"] = (min(xs), min(ys), max(xs), max(ys))
                 elif words[0] == "ROW":
                     design["rows"].append(words)
-                elif words[0] in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+                elif words[0] in ("REGIONS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
                     section = words[0]
                     body = []
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -104,6 +106,11 @@ def read_def(path):
                 body.append(line)
     dbu = design["dbu"]
     design["die"] = tuple(value / dbu for value in design["die"])
+    for statement in design.pop("REGIONS", []):
+        corners = re.findall(r"\( (-?\d+) (-?\d+) \)", statement.split("+")[0])
+        points = [(int(x) / dbu, int(y) / dbu) for x, y in corners]
+        design["regions"][statement.split()[1]] = [points[index] + points[index + 1]
+                                                   for index in range(0, len(points) - 1, 2)]
     for statement in design.pop("COMPONENTS", []):
         match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         if match:
@@ -112,6 +119,9 @@ def read_def(path):
         else:
             words = statement.split()
             design["components"].append((words[1].replace("\\", ""), words[2], None, None, None))
+        region = re.search(r"\+ REGION (\S+)", statement)
+        if region:
+            design["region_members"].setdefault(region.group(1), []).append(design["components"][-1])
     for statement in design.pop("PINS", []):
         name = statement.split()[1].replace("\\", "")
         layer = re.search(r"\+ LAYER (\S+)", statement)
@@ -142,6 +152,15 @@ def box(component, sizes):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (x, y, x + width, y + height)
+
+
+def within(inner, outer):
+    return (inner[0] >= outer[0] - 0.001 and inner[1] >= outer[1] - 0.001
+            and inner[2] <= outer[2] + 0.001 and inner[3] <= outer[3] + 0.001)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 0.001 and b[0] < a[2] - 0.001 and a[1] < b[3] - 0.001 and b[1] < a[3] - 0.001
 
 
 def layer_number(layer):
@@ -198,14 +217,14 @@ def check_macros(checker, placed, sizes, settings, core):
                        f"banks {upper} over {lower} at x {upper_box[0]:.3f}, top {upper_box[3]:.3f}, "
                        f"gap {upper_box[1] - lower_box[3]:.3f} "
                        f"(core top {core_top:.3f})")
+    strip = kv[0][1][0] - core_left
+    wanted_strip = float(settings["KV_WEST_STRIP"])
+    checker.report("KV west strip", abs(strip - wanted_strip) <= POSITION_TOLERANCE,
+                   f"west column at {strip:.3f} um from the core's west edge (planned {wanted_strip})")
     channel = kv[2][1][0] - kv[0][1][2]
     wanted_channel = float(settings["KV_CHANNEL_WIDTH"])
-    checker.report("KV channel", abs(channel - wanted_channel) <= CHANNEL_TOLERANCE,
+    checker.report("KV channel", abs(channel - wanted_channel) <= POSITION_TOLERANCE,
                    f"{channel:.3f} um between the columns (planned {wanted_channel})")
-    spine_centre = (kv[0][1][0] + kv[2][1][2]) / 2.0
-    core_centre = (core_left + core_right) / 2.0
-    checker.report("KV spine centred", abs(spine_centre - core_centre) <= CHANNEL_TOLERANCE,
-                   f"spine centre {spine_centre:.3f}, core centre {core_centre:.3f}")
 
     for slot, component in enumerate(macros[QUERY_RAM]):
         left, bottom, right, top = box(component, sizes)
@@ -218,14 +237,79 @@ def check_macros(checker, placed, sizes, settings, core):
                    f"{component[0]} is {component[4]} (planned N), corner at ({right:.3f} {top:.3f}), "
                    f"core corner ({core_right:.3f} {core_top:.3f})")
 
-    everything = [box(component, sizes) for master in macros for component in macros[master]]
-    inside = all(b[0] >= core_left - 0.001 and b[1] >= core_bottom - 0.001 and
-                 b[2] <= core_right + 0.001 and b[3] <= core_top + 0.001 for b in everything)
-    overlaps = sum(1 for i, a in enumerate(everything) for b in everything[i + 1:]
-                   if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3])
+    everything = [(component[0], box(component, sizes)) for master in macros for component in macros[master]]
+    inside = all(within(b, core) for _, b in everything)
+    overlaps = sum(1 for i, (_, a) in enumerate(everything) for _, b in everything[i + 1:] if overlap(a, b))
     checker.report("macros inside the core and apart", inside and overlaps == 0,
                    f"{len(everything)} macros, {overlaps} overlaps")
     return everything
+
+
+def region_boxes(settings, key):
+    numbers = [float(value) for value in settings[key].split()]
+    if not numbers or len(numbers) % 4:
+        raise ValueError(f"{key} holds {len(numbers)} numbers, not boxes of four")
+    return [tuple(numbers[index:index + 4]) for index in range(0, len(numbers), 4)]
+
+
+def text(b):
+    return "(" + " ".join(f"{value:g}" for value in b) + ")"
+
+
+def same_boxes(first, second):
+    def normal(boxes):
+        return sorted((min(b[0], b[2]), min(b[1], b[3]), max(b[0], b[2]), max(b[1], b[3])) for b in boxes)
+    first, second = normal(first), normal(second)
+    return len(first) == len(second) and all(abs(a - b) <= 0.001 for x, y in zip(first, second) for a, b in zip(x, y))
+
+
+def check_regions(checker, placed, sizes, settings, core, macros):
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+    halos = [(name, (b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y)) for name, b in macros]
+
+    # Boxes of the settings against the core and the macro halos
+    planned = {}
+    for region, key in FENCES:
+        try:
+            boxes = region_boxes(settings, key)
+        except (KeyError, ValueError) as error:
+            checker.report(f"{region} region", False, f"{key} not read: {error}")
+            continue
+        planned[region] = boxes
+        outside = [text(b) for b in boxes if not within(b, core)]
+        clashes = [f"{text(b)} with {name}" for b in boxes for name, halo in halos if overlap(b, halo)]
+        checker.report(f"{region} region", bool(macros) and not outside and not clashes,
+                       f"{key} {' '.join(text(b) for b in boxes)}"
+                       + (f", outside the core: {', '.join(outside)}" if outside else ", inside the core")
+                       + (f", in a macro's {halo_x} x {halo_y} um halo: {'; '.join(clashes[:3])}" if clashes
+                          else f", clear of {len(halos)} macros and their {halo_x} x {halo_y} um halos"))
+    names = sorted(planned)
+    crossing = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]
+                if any(overlap(first, second) for first in planned[a] for second in planned[b])]
+    checker.report("regions apart", len(planned) == len(FENCES) and not crossing,
+                   f"{len(planned)} of {len(FENCES)} regions read, overlapping: {crossing or 'none'}")
+
+    # Regions of the placed layout and the cells fenced in them
+    for region, boxes in planned.items():
+        written = placed["regions"].get(region)
+        members = placed["region_members"].get(region, [])
+        astray = []
+        for name, master, x, y, orient in members:
+            if x is None or master not in sizes:
+                astray.append(name)
+                continue
+            left, bottom, right, top = box((name, master, x, y, orient), sizes)
+            corners = ((left, bottom), (left, top), (right, bottom), (right, top))
+            if not all(any(b[0] - 0.001 <= cx <= b[2] + 0.001 and b[1] - 0.001 <= cy <= b[3] + 0.001 for b in boxes)
+                       for cx, cy in corners):
+                astray.append(name)
+        matches = written is not None and same_boxes(written, boxes)
+        layout_boxes = " ".join(text(b) for b in written) if written else "none"
+        checker.report(f"{region} region in the placed layout", matches and bool(members) and not astray,
+                       ("boxes as set" if matches else f"boxes {layout_boxes} in the layout")
+                       + f", {len(members)} cells fenced, {len(astray)} outside"
+                       + (f": {astray[:3]}" if astray else ""))
 
 
 def check_keepouts(checker, placed, sizes, settings, macro_boxes):
@@ -295,12 +379,28 @@ def check_pins(checker, placed, sizes, settings, macro_boxes):
 
     kv = sorted((b for b in macro_boxes if abs(b[3] - b[1] - sizes[KV_BANK][1]) < 0.01), key=lambda b: b[0])
     if len(kv) == 4:
-        spine = (kv[0][0], kv[-1][2])
+        west = (kv[0][0], kv[0][2])
+        east = (kv[-1][0], kv[-1][2])
         channel = (kv[0][2], kv[-1][0])
-        window = [pin for pin in placed["pins"] if pin["name"].startswith("win_")]
-        outside = [pin["name"] for pin in window if not spine[0] <= pin["x"] <= spine[1]]
-        checker.report("window pins over the spine", not outside,
-                       f"{len(window)} pins over x {spine[0]:.1f} to {spine[1]:.1f}, {len(outside)} outside")
+        window = [pin for pin in placed["pins"] if pin["name"].startswith("win_") and pin["x"] is not None]
+
+        # Split the data bus at its middle bit, the lower half over the west column
+        data = {int(re.search(r"\[(\d+)\]", pin["name"]).group(1)): pin for pin in window
+                if re.fullmatch(r"win_data\[\d+\]", pin["name"])}
+        half = len(data) // 2
+        astray = []
+        for bit, pin in sorted(data.items()):
+            column = west if bit < half else east
+            if not column[0] <= pin["x"] <= column[1]:
+                astray.append(pin["name"])
+        checker.report("window data over the KV columns", bool(data) and len(data) % 2 == 0 and not astray,
+                       f"bits 0 to {half - 1} over x {west[0]:.1f} to {west[1]:.1f}, bits {half} to {len(data) - 1} "
+                       f"over x {east[0]:.1f} to {east[1]:.1f}, {len(astray)} outside"
+                       + (f": {astray[:5]}" if astray else ""))
+        address = [pin for pin in window if pin["name"].startswith("win_addr")]
+        outside = [pin["name"] for pin in address if not channel[0] <= pin["x"] <= channel[1]]
+        checker.report("window address over the channel", bool(address) and not outside,
+                       f"{len(address)} pins over x {channel[0]:.1f} to {channel[1]:.1f}, {len(outside)} outside")
         handshake = [pin for pin in window if pin["name"] in ("win_valid", "win_ready")]
         outside = [pin["name"] for pin in handshake if not channel[0] <= pin["x"] <= channel[1]]
         checker.report("window handshake over the channel", len(handshake) == 2 and not outside,
@@ -467,7 +567,9 @@ def main():
 
     checker = Checker()
     check_outline(checker, floorplan, placed, sizes, settings, core)
-    macro_boxes = check_macros(checker, placed, sizes, settings, core)
+    macros = check_macros(checker, placed, sizes, settings, core)
+    macro_boxes = [macro_box for _, macro_box in macros]
+    check_regions(checker, placed, sizes, settings, core, macros)
     check_keepouts(checker, placed, sizes, settings, macro_boxes)
     check_pins(checker, placed, sizes, settings, macro_boxes)
     check_layers(checker, placed, settings)
