@@ -23,13 +23,16 @@ LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.
 RTL := $(sort $(wildcard $(RTL_DIR)/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SYNTH_SCRIPTS := $(sort $(wildcard tools/synth*.tcl)) tools/synchronizers.tcl
-FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/scan.tcl flow/floorplan.tcl flow/regions.tcl flow/pins.tcl \
+	flow/taps.tcl flow/pdn.tcl flow/export.tcl
+PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/clock_gates.tcl flow/stitch.tcl flow/resize.tcl flow/padding.tcl flow/place.tcl \
 	flow/export.tcl
-PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/clock_gates.tcl flow/stitch.tcl flow/resize.tcl flow/place.tcl flow/export.tcl
-CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
-GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/grt.tcl flow/export.tcl
+CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
+GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/grt.tcl flow/export.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/export.tcl
-FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/final.tcl
+ECO_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/eco.tcl flow/export.tcl $(CONSTRAINTS)
+FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/final.tcl scripts/own/own.mk scripts/own/sim_netlist.py \
+	scripts/own/power_ratio.py tb/tb_ulva_tka.sv
 HANDOFF_SCRIPTS := flow/handoff_abstract.tcl flow/handoff_timing.tcl
 
 # Hand-off views, with parasitics from the sign-off run of the same layout
@@ -48,8 +51,8 @@ corner_libraries = $(foreach vt,LVT SLVT RVT,$(foreach file,AO_$(vt)_$(1)_nldm_2
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(file))) \
 	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-.PHONY: all test ci synth floorplan place cts grt route final gds handoff signoff clock-report picture equivalence \
-	equivalence-final early check-floorplan clean FORCE
+.PHONY: all test ci synth floorplan place cts grt route eco final gds handoff signoff clock-report picture equivalence \
+	equivalence-final early check-floorplan placement-picture sorter-spread clean FORCE
 
 all: place
 
@@ -65,6 +68,7 @@ place: $(BUILD_DIR)/placed.def
 cts: $(BUILD_DIR)/cts.def
 grt: $(BUILD_DIR)/grt.def
 route: $(BUILD_DIR)/routed.def
+eco: $(BUILD_DIR)/eco.def
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/layout.png
@@ -90,6 +94,7 @@ $(eval $(call input_hash,place,$(PLACE_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,cts,$(CTS_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,grt,$(GRT_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,route,$(ROUTE_SCRIPTS) $(STAMPS)/layout.command))
+$(eval $(call input_hash,eco,$(ECO_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,final,$(FINAL_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,equivalence,$(RTL) $(EQUIVALENCE_JOB) $(STAMPS)/equivalence.command))
 $(eval $(call input_hash,handoff,$(HANDOFF_SCRIPTS) $(CONSTRAINTS) $(HANDOFF_PARASITICS) $(STAMPS)/handoff.command))
@@ -143,10 +148,23 @@ $(BUILD_DIR)/routed.def: $(BUILD_DIR)/grt.def $(STAMPS)/route.hash
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call export_layout,$(RESULTS)/5_route.odb,$@,$(BUILD_DIR)/routed.v) > $(BUILD_DIR)/routed_export.log 2>&1
 
+# Hold repair on the routed layout, against ideal input edges, with the
+# changed nets routed again. It starts from the routed and filled database
+# each time, and its result replaces the copy that the final stage reads.
+$(BUILD_DIR)/eco.def: $(BUILD_DIR)/routed.def $(STAMPS)/eco.hash
+	@echo "Repairing hold on the routed layout"
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(call export_layout,$(RESULTS)/5_4_eco.odb,$@,$(BUILD_DIR)/eco.v) > $(BUILD_DIR)/eco_export.log 2>&1
+	cat $(REPORTS)/5_4_eco.rpt
+
 # Final database, netlist, extraction and drop analysis
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/routed.def $(STAMPS)/final.hash
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.def $(STAMPS)/final.hash
+	@echo "Recording the workload's activity on the repaired netlist"
+	$(MAKE) --no-print-directory own-power-activity OWN_NETLIST=$(BUILD_DIR)/eco.v OWN_DIR=$(BUILD_DIR)/workload
 	@echo "Writing the final layout"
-	$(LAYOUT_MAKE) do-finish
+	ULVA_WORKLOAD_SAIF=$(abspath $(BUILD_DIR)/workload/power/full.saif) $(LAYOUT_MAKE) do-finish
 	cp $(RESULTS)/6_final.def $@
 	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v
 	cat $(REPORTS)/6_final_timing.rpt
@@ -244,6 +262,19 @@ early: $(BUILD_DIR)/placed.def
 check-floorplan: $(BUILD_DIR)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/placed.def \
 		--config flow/config.mk --synchronizers $(SYNTH_DIR)/synchronizers.txt $(foreach lef,$(LEFS),--lef $(lef))
+
+# Placement picture by unit, with the fence regions and a legend
+placement-picture: doc/placement_units.png
+
+doc/placement_units.png: $(BUILD_DIR)/placed.def scripts/draw_units.py flow/config.mk
+	python3 scripts/draw_units.py --def $(BUILD_DIR)/placed.def --config flow/config.mk --out $@ --width 800 \
+		$(foreach lef,$(LEFS),--lef $(lef))
+
+# Sorter extent and the sorter nets that a macro separates
+SPREAD_DEF ?= $(BUILD_DIR)/placed.def
+
+sorter-spread: $(SPREAD_DEF)
+	python3 scripts/sorter_spread.py --def $(SPREAD_DEF) $(foreach lef,$(LEFS),--lef $(lef))
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -526,15 +526,133 @@ The outline above is fixed with it. From here on an RTL change needs a reason
 from a report, a review or a failing test, given in its commit and in the run
 records.
 
-The four KV banks form a spine at the center, flush with the north edge.
-Banks 0 and 1 are stacked in a west column (MY, pins facing east) and banks 2
-and 3 in an east column (R0, pins facing west), with a channel of about
-35 um between them for the write bus and the read multiplexers. The query
-macros sit at the west edge (MY, pins east) beside the query pins, with the
-QK unit east of them. Control and the APB slave are at the south-west. The
-sketch macro is at the north-east corner (R0, pins west) with the estimator
-beside it and the sorter between the estimator and the spine. PV fills the
-south-east, next to the result pins.
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow. The ranking path runs from the sketch
+RAM in the north-east corner through the estimator and the sorter to the
+gather scheduler, and the full-precision path from the KV banks through QK
+and PV to the result pins on the east edge. The one wide structure is the
+bank read path: each of the four banks' 256-bit outputs goes to both the K
+and the V multiplexer, so the four banks must face one channel, where the
+multiplexers take their inputs within a few microns. That keeps the KV
+spine of earlier layouts, two columns of two banks each with their pins
+facing a shared channel. What changes is where the spine stands. Centred on
+the die, its east column stood between the estimator and the gather
+scheduler, and the placer split the sorter across it, so about 40 of its
+lanes crossed the bank on M5 to M7 with detours. The spine now stands west
+of the centre, and the centre and the east of the die hold the ranking
+units with no macro among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower-left corner (um)
+     - Pins face
+   * - ``g_kv[0]`` (bank 0)
+     - MY
+     - (30.160, 132.000)
+     - east, into the channel
+   * - ``g_kv[1]`` (bank 1)
+     - MY
+     - (30.160, 47.904)
+     - east, into the channel
+   * - ``g_kv[2]`` (bank 2)
+     - R0
+     - (98.410, 132.000)
+     - west, into the channel
+   * - ``g_kv[3]`` (bank 3)
+     - R0
+     - (98.410, 47.904)
+     - west, into the channel
+   * - ``u_query_ram0``
+     - MY
+     - (2.160, 109.200)
+     - east, toward QK
+   * - ``u_query_ram1``
+     - MY
+     - (2.160, 81.072)
+     - east, toward QK
+   * - ``u_sketch_ram``
+     - R0
+     - (226.382, 169.200)
+     - west, toward the estimator
+
+The spine is flush with the north edge, so that the window write bus runs
+straight down from the north pins into the channel, and its west column
+stands 28 um from the core's west edge. That strip holds the query RAMs
+beside the query pins and part of QK. The banks of a column are two M4
+tracks apart, because abutted, ``rd_out[0]`` of the upper bank lies 48 nm
+from the wide M4 obstruction of the lower one, where 72 nm is needed.
+
+The channel width comes from the vertical tracks that its routes need. On
+the routed layout of the new floorplan, up to 932 nets cross a horizontal
+line through the channel (at the join of the upper and lower banks, where
+the read outputs of all four banks and the K and V buses meet), on M3, M5
+and M7. Those layers give 27.8, 20.8 and 15.6 tracks a micron. After the
+supply straps (about 10% of M5 and 20% of M7), M3's share for cell pins
+(taken as 40%) and the 25% that global routing holds back for detailed
+routing, about 36 tracks a micron are left, so the routes need 26 um. With
+the 2 um halo on each side the channel must be at least 30 um, and it is
+35 um. The same count in the old channel, with the sorter put into it
+(run c2), gave 4,530 nets for 3,157 tracks. Over the columns, the K bus
+(347 nets over the west column) and the V bus (701 over the east one) leave
+on M6, which has 2,625 tracks over the spine's height.
+
+The sorter, the estimator and PV are held in fence regions, which take a
+unit's registers and the gates of their fan-in cones, and keep other cells
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Boxes (um)
+     - Reason
+   * - sorter
+     - (136, 62) to (194, 118)
+     - 4 um east of the spine's halo, at the die's centre line, between the
+       estimator to the north-east and the gather scheduler's list buffers to
+       the north. Its 926 um\ :sup:`2` of cells, with one site of padding on
+       each side, fill about a third of it, which leaves room for the lanes
+       that cross at every compare stage.
+   * - estimator
+     - (196, 118) to (224.3, 216), and (224.3, 118) to (259.6, 167)
+     - beside and below the sketch RAM, clear of its halo, so that the
+       256-bit row register sits at the RAM's read pins
+   * - PV
+     - (133, 2.16) to (259.6, 60)
+     - the south-east, beside the result pins, so that the 420 ps output
+       budget is spent on the pins and not on a path across the die
+
+QK, the gather scheduler and control are not fenced. QK fills the west strip
+and the south-west below the spine and takes what room is left, the gather
+scheduler's multiplexers sit in the channel and its list buffers between
+the spine and the estimator, and control sits beside its pins. The sorter's
+cells get one site of padding on each side in every stage that legalizes
+cells. Abutted, two of its cells can put two VIA12 cuts of one net within
+the spacing of one M2 track, and the router then reaches the far bar of the
+pin, which doubles the length of a short net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``q_*`` above the query RAMs, ``pclk``, ``presetn`` and ``apb_*``
+       below them
+   * - north
+     - ``win_data`` bits 0 to 127 over the west column and 128 to 255 over
+       the east one, ``win_addr`` over the channel, ``win_valid`` and
+       ``win_ready`` at its middle
+   * - east
+     - ``res_*``, below the sketch RAM
+   * - south
+     - ``clk`` at the centre with ``rst_n``, ``test_mode`` and ``scan_en``
+       beside it, ``scan_in`` and ``scan_out``
 
 Signals use M1 to M7. M8 and M9 carry only power: M1 and M2 rails, M5 and
 M6 straps, and an M8 and M9 mesh with the supply pins on M9.

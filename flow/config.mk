@@ -39,6 +39,10 @@ export DIE_AREA = 0 0 261.792 218.160
 export CORE_AREA = 2.160 2.160 259.632 216.000
 export KV_CHANNEL_WIDTH = 35.0
 export KV_STACK_GAP = 0.096
+export KV_WEST_STRIP = 28.0
+export SORTER_REGION = 136 62 194 118
+export ESTIMATOR_REGION = 196 118 224.3 216 224.3 118 259.6 167
+export PV_REGION = 133.7 3.51 259.6 60
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export TAP_DISTANCE = 25
@@ -60,6 +64,7 @@ export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export SORTER_PADDING = 1
 export SKIP_REPORT_METRICS = 1
 
 
@@ -72,13 +77,14 @@ export PDN_TCL = $(ULVA_FLOW_DIR)/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ULVA_FLOW_DIR)/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(ULVA_FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(ULVA_FLOW_DIR)/resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/place.tcl
 
 # Clock tree, in RVT buffers of four sizes so that every level tracks the
 # others from SS to FF and leaks little. Leaves take up to 16 sinks within
 # 20 um, which a BUFx4 drives with a sharp edge. Only the trunks from the
 # unit gates get the wide and spaced rule, because the levels below run
-# through the crowded sorter and gather channel.
+# through the crowded KV channel and the sorter.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
 	-root_buf BUFx12f_ASAP7_75t_R -sink_clustering_size 16 -sink_clustering_max_diameter 20 -apply_ndr root_only
 
@@ -86,6 +92,7 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75
 # against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export ULVA_FLOW_SDC = $(ULVA_HOME)/constraints/ulva_tka_flow.sdc
+export PRE_CTS_TCL = $(ULVA_FLOW_DIR)/padding.tcl
 export POST_CTS_TCL = $(ULVA_FLOW_DIR)/cts.tcl
 
 # Repair margins, in ps
@@ -93,5 +100,13 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 # Timing reports on the global routes and the final layout
+export PRE_GLOBAL_ROUTE_TCL = $(ULVA_FLOW_DIR)/padding.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ULVA_FLOW_DIR)/grt.tcl
 export POST_FINAL_REPORT_TCL = $(ULVA_FLOW_DIR)/final.tcl
+
+# Static IR drop in the final report hook, at SS with the workload's
+# activity and the specification's macro powers. The flow's own analysis
+# has neither, so it is turned off to leave one figure.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export ULVA_WORKLOAD_SCOPE = tb_ulva_tka/dut

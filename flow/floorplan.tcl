@@ -40,13 +40,15 @@ if {[llength $kv_banks] != 4 || [llength $sketch_rams] != 1 || [llength $query_r
     utl::error FLW 910 "Expected 4 KV banks, 1 sketch RAM and 2 query RAMs, found $kv_banks, $sketch_rams, $query_rams."
 }
 
-# Place the KV spine at the centre, flush north. Banks 0 and 1 form the west
-# column with their pins facing east, banks 2 and 3 the east column with
-# their pins facing west, across the channel that holds the write data bus
-# and the read multiplexers.
+# Place the KV spine flush with the north edge, its west column a strip's
+# width from the west edge. Banks 0 and 1 form the west column with their
+# pins facing east, banks 2 and 3 the east column with their pins facing
+# west, across the channel that holds the write data bus and the read
+# multiplexers. The strip holds the query RAMs and part of the QK unit, and
+# the region east of the spine holds the ranking units.
 lassign [size_of $block [lindex $kv_banks 0]] kv_width kv_height
 set channel $::env(KV_CHANNEL_WIDTH)
-set west_x [expr {($core_left + $core_right) / 2.0 - $kv_width - $channel / 2.0}]
+set west_x [expr {$core_left + $::env(KV_WEST_STRIP)}]
 set east_x [expr {$west_x + $kv_width + $channel}]
 
 # Leave two tracks between the banks of a column. Abutted, rd_out[0] of the
@@ -99,3 +101,5 @@ foreach {name x y orient} $plan {
     lappend boxes $name [list $left $bottom $right $top]
     utl::info FLW 913 [format "Macro %s %s at (%.3f %.3f)" $name [[$block findInst $name] getOrient] [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]]
 }
+
+source $::env(ULVA_FLOW_DIR)/regions.tcl

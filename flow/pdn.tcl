@@ -34,12 +34,41 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Query RAM grids: M5 straps at 1.08 um and M6 straps at 2.7 um. The 8 um
 # wide RAMs otherwise meet only two M5 straps of each supply, and dropped
 # 27 mV.
-define_pdn_grid -name query_rams -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid query_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid query_rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_connect -grid query_rams -layers {M4 M5}
-add_pdn_connect -grid query_rams -layers {M5 M6}
-add_pdn_connect -grid query_rams -layers {M6 M7} -cut_pitch 0.078
+# Each RAM gets a grid of its own, with no halo on an edge that lies within
+# two halos of the other RAM. The RAMs are stacked 0.128 um apart, and where
+# their halos overlapped each grid cut the other's straps, which left the
+# three supply pins next to the gap on each RAM without a via.
+set halo 2.0
+set query_rams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        set box [$inst getBBox]
+        lappend query_rams [list [$inst getName] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+}
+set query_rams [lsort -real -index 1 $query_rams]
+set index 0
+foreach ram $query_rams {
+    lassign $ram name bottom top
+    set bottom_halo $halo
+    set top_halo $halo
+    foreach other $query_rams {
+        lassign $other other_name other_bottom other_top
+        if {$other_name ne $name && $other_bottom >= $top && $other_bottom - $top < 2 * $halo} {
+            set top_halo 0.0
+        }
+        if {$other_name ne $name && $other_top <= $bottom && $bottom - $other_top < 2 * $halo} {
+            set bottom_halo 0.0
+        }
+    }
+    set grid query_ram[incr index]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $name -halo [list $halo $bottom_halo $halo $top_halo]
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+}
 
 # Macro grids: the M5 straps reach the macros' own M4 supply stripes
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}

@@ -92,8 +92,10 @@ spread $block north [expr {$middle - $half_channel + $clearance}] [expr {$middle
     [ports_of $block {win_addr*}]
 spread $block north [expr {$middle - 1.5}] [expr {$middle + 1.5}] {win_valid win_ready}
 
-# East edge: the result stream below the sketch RAM, next to PV
-spread $block east [expr {$core_bottom + $clearance}] [expr {$sketch_bottom - $clearance}] \
+# East edge: the result stream beside the PV region, so that no result
+# wire runs past the estimator's region on its way to a pin
+set pv_top [lindex $::env(PV_REGION) 3]
+spread $block east [expr {$core_bottom + $clearance}] [expr {$pv_top - $clearance}] \
     [ports_of $block {res_valid res_ready res_side* res_data*}]
 
 # South edge: clk at the centre with rst_n and the test inputs beside it.

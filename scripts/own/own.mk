@@ -25,7 +25,7 @@ OWN_MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 OWN_GATE_FILES = $(OWN_DIR)/$(1)/netlist_sim.v $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS)
 OWN_LEF_ARGS := $(foreach lef,$(OWN_LEFS),--lef $(lef))
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks own-power-activity $(OWN_CHECKS)
 
 # Every check, counted
 own-checks:
@@ -72,9 +72,8 @@ own-xreset:
 		tests/reset/tb_reset_known_outputs.sv $(call OWN_GATE_FILES,xreset)) || echo "The simulator exited with $$?"
 	$(OWN_PYTHON) scripts/own/reset_outputs.py $(OWN_DIR)/xreset/rtl.log $(OWN_DIR)/xreset/netlist.log
 
-# Standard-cell idle power against full-load power at TT, from the
-# workload's activity on the netlist
-own-power-ratio:
+# Workload activity on the netlist, in the full-load and idle windows
+own-power-activity:
 	rm -rf $(OWN_DIR)/power && mkdir -p $(OWN_DIR)/power
 	$(OWN_PYTHON) scripts/own/sim_netlist.py $(OWN_NETLIST) $(OWN_DIR)/power/netlist_sim.v
 	@echo "Running the workload on the netlist, log in $(OWN_DIR)/power/workload.log"
@@ -98,6 +97,10 @@ own-power-ratio:
 	$(OWN_PYTHON) scripts/own/power_ratio.py pins --netlist $(OWN_NETLIST) --scope tb_ulva_tka/dut \
 		--saif $(OWN_DIR)/power/idle_nets.saif --duration $$((idle_end_ps - idle_start_ps)) \
 		--output $(OWN_DIR)/power/idle.saif
+
+# Standard-cell idle power against full-load power at TT, from the
+# workload's activity on the netlist
+own-power-ratio: own-power-activity
 	@echo "Analyzing power at TT, log in $(OWN_DIR)/power/power.log"
 	PLATFORM_DIR=$(OWN_PLATFORM) OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_SDC=$(OWN_SDC) \
 		OWN_SAIF_SCOPE=tb_ulva_tka/dut OWN_SAIF_FULL=$(OWN_DIR)/power/full.saif \
