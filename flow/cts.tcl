@@ -8,6 +8,7 @@ source $::env(ULVA_FLOW_SDC)
 # Repair setup and hold on the tree, then legalize the new cells
 estimate_parasitics -placement
 repair_timing_helper
+align_sorter_pairs
 pad_sorter_cells
 detailed_placement
 check_placement -verbose

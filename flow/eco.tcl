@@ -59,6 +59,7 @@ lassign [report_slacks "repaired, estimated"] hold_repaired setup_repaired
 
 # Legalize the new cells, with the sorter's padding
 source $::env(ULVA_FLOW_DIR)/padding.tcl
+align_sorter_pairs
 detailed_placement
 check_placement -verbose
 
