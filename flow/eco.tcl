@@ -55,6 +55,12 @@ remove_fillers
 # covers both with room to spare.
 set hold_margin 3
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Buffer the nets that a hold buffer now drives alone. A window write bit
+# runs from the channel to the sketch RAM, and a drive-2 hold buffer at its
+# register left a 385 ps edge at bank 3 and the RAM, over the 320 ps limit.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
 lassign [report_slacks "repaired, estimated"] hold_repaired setup_repaired
 
 # Legalize the new cells, with the sorter's padding
@@ -122,6 +128,11 @@ report_checks -path_delay min -corner BC -group_path_count 5 -digits 1 > $report
 report_checks -path_delay min -corner BC -from [all_inputs] -group_path_count 5 -digits 1 >> $reports/5_4_eco_after.rpt
 report_checks -path_delay max -corner WC -group_path_count 5 -digits 1 >> $reports/5_4_eco_after.rpt
 
+# Count the pins over their slew and capacitance limits
+set electrical [sta::max_slew_violation_count]
+incr electrical [sta::max_capacitance_violation_count]
+puts "ECO $electrical pins over their slew or capacitance limit"
+
 # Time it again with the assumed port drive
 source $::env(ULVA_HOME)/constraints/ulva_tka_drive.sdc
 lassign [report_slacks "after, driven inputs"] hold_driven setup_driven
@@ -135,9 +146,14 @@ puts $summary [format "driven inputs after: hold at FF %.1f ps, setup at SS %.1f
 puts $summary "cells added $cells_added"
 puts $summary "nets routed again [dict size $touched]"
 puts $summary "routing violations $violations"
+puts $summary "pins over their slew or capacitance limit $electrical"
 close $summary
 
-# Fail on hold that is still short or setup that was lost
+# Fail on hold that is still short, setup that was lost or a pin over
+# its electrical limits
+if {$electrical > 0} {
+    error "ECO: $electrical pins over their slew or capacitance limit"
+}
 if {$hold_after < 0} {
     error [format "ECO: hold at FF still misses by %.1f ps" [expr {-$hold_after}]]
 }
