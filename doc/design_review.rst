@@ -3,7 +3,9 @@ Ulva-TKA design review
 
 The plan was read against the requirements alone, by readings that had no
 part in writing it, and each finding below was worked as a concrete case. A
-second reading of the revised plan added D11 and D12. The fix column gives
+second reading of the revised plan added D11 and D12, and a third, of the
+floorplan and clocking that moved the KV spine west of the centre, added D13
+to D19. The fix column gives
 what the design now does, and the last column the bench run, assertion or
 layout run that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench.
@@ -125,3 +127,67 @@ top-level testbench.
        ``clk`` edge, and the logic behind them is reset at the next.
      - ``reset_core`` samples the three outputs after and before each edge
        and fails on a change away from an edge
+   * - D13
+     - The PV fence started at the core's bottom edge and held the
+       estimator's and PV's unit clock gates, which the flow fixes in the
+       third row at the ``clk`` pin, so two trunks would start inside an
+       exclusive fence where no tree buffer may stand.
+     - moderate
+     - The PV fence starts at y = 3.51 um, above the gate row, and 4 um east
+       of bank 3's halo.
+     - ``make check-floorplan`` (fences clear of the halos), the clock
+       stage's legal placement, and ``make clock-report`` in signoff-8
+   * - D14
+     - Branch lengths now differ by 67 to 128 um (sorter and PV about 180 um
+       from the gates, the estimator and the KV banks' clock pins about 280
+       to 310 um). Balanced at SS with buffers, the short branches would run
+       early at FF and take up to 20 ps from hold between branches.
+     - moderate
+     - None in the floorplan, since the sorter is compact and any central
+       root is near it. The tree builder balances within each gate's net
+       only, and the spread of branch means is measured at SS and FF; the
+       ECO stage repairs hold on the routed layout against the extracted
+       tree.
+     - ``make clock-report`` (branch means at SS and FF) and the sign-off
+       slack check in signoff-8
+   * - D15
+     - The result pins could stand anywhere on the east edge below the
+       sketch RAM, up to 107 um from PV's fenced registers, and above
+       y = 118 um beside the estimator's fence, where no buffer can stand.
+       With the 420 ps output budget that leaves about 54 ps for wire.
+     - moderate
+     - The result pins are spread from the core's bottom edge to the top of
+       the PV fence (y = 58 um).
+     - ``make check-floorplan`` (pin sides), the sign-off's port budget check
+       in signoff-8
+   * - D16
+     - The specification placed the sorter fence "4 um east of the spine's
+       halo, at the die's centre line"; it starts 2.34 um from the halo and
+       lies east of the vertical centre line, spanning only the horizontal
+       one.
+     - minor
+     - Reworded in the specification, section Floorplan.
+     - none needed
+   * - D17
+     - The specification said the multiplexers take their inputs within a
+       few microns; the upper and lower banks' ``rd_out[i]`` are 84.1 um
+       apart in height, plus the channel.
+     - minor
+     - Reworded, with the 84 um given.
+     - none needed
+   * - D18
+     - The channel derivation compared its 932 routes with the old channel's
+       4,530 nets, which the router counted for the upper half and its own
+       capacity, and deducted supply straps from M7, where only via stacks
+       pass.
+     - minor
+     - Reworded, with the M7 deduction given as via stacks.
+     - none needed
+   * - D19
+     - The review read ``DONT_USE_CELLS`` (which lists ``ICG*``) as ruling out
+       the clock gates that synthesis adds below the unit gates.
+     - none
+     - The list binds the layout's repair only. Synthesis keeps its own
+       list and adds 2,122 gates (trial synthesis netlist).
+     - synthesis netlist of signoff-8
+

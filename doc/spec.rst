@@ -534,13 +534,16 @@ RAM in the north-east corner through the estimator and the sorter to the
 gather scheduler, and the full-precision path from the KV banks through QK
 and PV to the result pins on the east edge. The one wide structure is the
 bank read path: each of the four banks' 256-bit outputs goes to both the K
-and the V multiplexer, so the four banks must face one channel, where the
-multiplexers take their inputs within a few microns. That keeps the KV
+and the V multiplexer, so the four banks must face one channel. That keeps the KV
 spine of earlier layouts, two columns of two banks each with their pins
-facing a shared channel. What changes is where the spine stands. Centred on
+facing a shared channel. Bit i of a column's upper and lower banks is
+84.1 um apart in height, and the channel is 35 um wide, so each multiplexer
+gathers its four inputs within about 120 um of wire. What changes is where
+the spine stands. Centred on
 the die, its east column stood between the estimator and the gather
-scheduler, and the placer split the sorter across it, so about 40 of its
-lanes crossed the bank on M5 to M7 with detours. The spine now stands west
+scheduler, and the placer split the sorter across it, so its lanes crossed
+the bank on M5 to M7 with detours (in release 1.0, 70 sorter nets had pins on
+both sides of a bank). The spine now stands west
 of the centre, and the centre and the east of the die hold the ranking
 units with no macro among them.
 
@@ -592,12 +595,14 @@ the routed layout of the new floorplan, up to 932 nets cross a horizontal
 line through the channel (at the join of the upper and lower banks, where
 the read outputs of all four banks and the K and V buses meet), on M3, M5
 and M7. Those layers give 27.8, 20.8 and 15.6 tracks a micron. After the
-supply straps (about 10% of M5 and 20% of M7), M3's share for cell pins
+supply straps on M5 (about 10%), the M6 to M8 via stacks on M7 (about 20%),
+M3's share for cell pins
 (taken as 40%) and the 25% that global routing holds back for detailed
 routing, about 36 tracks a micron are left, so the routes need 26 um. With
 the 2 um halo on each side the channel must be at least 30 um, and it is
-35 um. The same count in the old channel, with the sorter put into it
-(run c2), gave 4,530 nets for 3,157 tracks. Over the columns, the K bus
+35 um. A channel must not hold more than that. When the sorter was fenced into
+the old channel (run c2), the router found 4,530 nets that had to enter the
+channel's upper half for 3,157 tracks, and overflowed. Over the columns, the K bus
 (347 nets over the west column) and the V bus (701 over the east one) leave
 on M6, which has 2,625 tracks over the spine's height.
 
@@ -613,9 +618,9 @@ out.
      - Reason
    * - sorter
      - (136, 62) to (194, 118)
-     - 4 um east of the spine's halo, at the die's centre line, between the
-       estimator to the north-east and the gather scheduler's list buffers to
-       the north. Its 926 um\ :sup:`2` of cells, with one site of padding on
+     - 2.3 um east of the spine's halo, across the die's horizontal centre
+       line and just east of its vertical one, between the estimator to the
+       north-east and the gather scheduler's list buffers to the north. Its 926 um\ :sup:`2` of cells, with one site of padding on
        each side, fill about a third of it, which leaves room for the lanes
        that cross at every compare stage.
    * - estimator
@@ -623,9 +628,10 @@ out.
      - beside and below the sketch RAM, clear of its halo, so that the
        256-bit row register sits at the RAM's read pins
    * - PV
-     - (133, 2.16) to (259.6, 60)
+     - (133.7, 3.51) to (259.6, 60)
      - the south-east, beside the result pins, so that the 420 ps output
-       budget is spent on the pins and not on a path across the die
+       budget is spent on the pins and not on a path across the die. It
+       starts above the row of the unit clock gates.
 
 QK, the gather scheduler and control are not fenced. QK fills the west strip
 and the south-west below the spine and takes what room is left, the gather
@@ -649,7 +655,7 @@ pin, which doubles the length of a short net.
        the east one, ``win_addr`` over the channel, ``win_valid`` and
        ``win_ready`` at its middle
    * - east
-     - ``res_*``, below the sketch RAM
+     - ``res_*``, beside the PV region (y up to 58 um)
    * - south
      - ``clk`` at the centre with ``rst_n``, ``test_mode`` and ``scan_en``
        beside it, ``scan_in`` and ``scan_out``

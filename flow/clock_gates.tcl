@@ -10,8 +10,8 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 
 # Place the five unit gates side by side in the third row above the pin,
 # west to east in the order of the units that they feed: QK at the west, the
-# gather and sort units up the spine, the estimator at the north-east and PV
-# at the east. Each branch then starts at the root, and its trunk leaves the
+# gather unit at the spine, the sorter at the centre, the estimator at the
+# north-east and PV at the south-east. Each branch then starts at the root, and its trunk leaves the
 # root toward its unit.
 set gates {u_cg_qk.u_icg u_cg_gather.u_icg u_cg_sort.u_icg u_cg_est.u_icg u_cg_pv.u_icg}
 foreach candidate [$block getRows] {

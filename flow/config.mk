@@ -87,13 +87,15 @@ export POST_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/place.tcl
 # unit gates get the wide and spaced rule, because the levels below run
 # through the crowded KV channel and the sorter.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-	-root_buf BUFx12f_ASAP7_75t_R -sink_clustering_size 16 -sink_clustering_max_diameter 20 -apply_ndr root_only
+	-root_buf BUFx6f_ASAP7_75t_R -sink_clustering_size 16 -sink_clustering_max_diameter 20 -apply_ndr root_only
 
 # Timing is repaired in the hook, once the constraints have been read again
 # against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export ULVA_FLOW_SDC = $(ULVA_HOME)/constraints/ulva_tka_flow.sdc
 export PRE_CTS_TCL = $(ULVA_FLOW_DIR)/padding.tcl
+export PORT_LEAF_FROM = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+export PORT_LEAF_TO = BUFx8_ASAP7_75t_R
 export POST_CTS_TCL = $(ULVA_FLOW_DIR)/cts.tcl
 
 # Repair margins, in ps
