@@ -675,13 +675,26 @@ enable registers and the query RAMs' write port run on the free-running
 branch. Synthesis adds clock gates below these for enabled register banks.
 
 The tree is built from RVT buffers only (BUFx4, BUFx6f, BUFx8 and BUFx12f,
-with a BUFx12f at the root). One threshold voltage at every level keeps the
-branches in step from SS to FF, and RVT leaks least of the three used here.
-A leaf drives up to 16 sinks within 20 um, so that the tree builder's
-largest slew at a register stays near 43 ps at SS. The double-width, double-spacing rule goes on the trunk
-levels only, because the levels below run through the crowded channel
-between the KV columns. The macro clock pins are sinks of the tree builder,
-which balances them with the registers of their branch.
+with a BUFx6f at the root of each clock net). One threshold voltage at every
+level keeps the branches in step from SS to FF, and RVT leaks least of the
+three used here. Every clock gate that synthesis adds starts a clock net of
+its own, and there are about 2,100 of them, so the root size sets much of
+the clock power. With BUFx12f roots the new floorplan's tree took 16.3 mW
+at TT, against 14.7 mW for release 1.0, and BUFx6f roots bring it back
+below that. A leaf drives up to 16 sinks within 20 um, so that the tree
+builder's largest slew at a register stays near 43 ps at SS. The
+double-width, double-spacing rule goes on the trunk levels only, because
+the levels below run through the crowded KV channel and the sorter. The
+macro clock pins are sinks of the tree builder, which balances them with
+the registers of their branch.
+
+The result port registers stand at the far end of the PV branch, some of
+them behind a clock gate. The sign-off holds every port register within 5%
+of the period (46.9 ps) of the mean arrival of all port registers, and two
+of them arrived 56 ps after it (signoff-8). After the tree is built, the
+flow sizes the result port registers' leaf buffers up to BUFx8 and takes
+out the root buffer of a gate's subtree above them, so that the gate drives
+its few leaves itself.
 
 Scan chains are stitched branch by branch and, within a branch, clock net
 by clock net, so that neighbours in a chain share a clock gate or a leaf and

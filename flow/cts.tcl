@@ -76,9 +76,12 @@ foreach name [dict keys $leaves] {
         dict set roots [$root getName] $root
     }
 }
+set gates [dict create]
 foreach name [dict keys $roots] {
     set root [dict get $roots $name]
     set input [[$root findITerm A] getNet]
+    set gate [[$input getFirstOutput] getInst]
+    dict set gates [$gate getName] $gate
     set output [[$root findITerm Y] getNet]
     foreach iterm [$output getITerms] {
         if {[$iterm getInst] ne $root} {
@@ -90,6 +93,15 @@ foreach name [dict keys $roots] {
     odb::dbNet_destroy $output
 }
 utl::info FLW 981 "Took out [dict size $roots] subtree roots above the result port registers' leaves."
+
+# Size those clock gates up to drive the leaves, keeping their threshold
+# voltage. A drive-1 gate took 71 ps to drive them (signoff-9).
+foreach name [dict keys $gates] {
+    set master [[[dict get $gates $name] getMaster] getName]
+    regsub {^ICGx[0-9]+} $master $::env(PORT_GATE_SIZE) wanted
+    replace_cell $name $wanted
+    utl::info FLW 982 "Clock gate $name sized from $master to $wanted."
+}
 
 # Repair setup and hold on the tree, then legalize the new cells
 estimate_parasitics -placement

@@ -29,3 +29,9 @@ signoff-6,2026-12-23,2517e4f,sign-off,0.0197,0.0,-0.0003,,0,,81342,c4's layout s
 signoff-7,2026-12-23,bbf1e8d,sign-off,0.0375,0.0,0.0060,,0,13502,81169,make signoff from a clean clone: SIGNOFF PASS; own wirelength fails on 39 nets (pending); DEF byte-identical to c1; 6346 hold buffers
 release-1,2026-12-23,bbf1e8d,sign-off --release,0.0375,0.0,0.0060,,0,13502,81169,signoff-7's layout under the release bars: SIGNOFF PASS (29 passed); the own wirelength item stays pending
 release-2,2026-12-23,acaff7c,sign-off,0.0375,0.0,0.0060,,0,13502,81169,make signoff and make handoff from a clean clone of the release-1.0 commit: SIGNOFF PASS (29 passed with record); own wirelength fails on 39 nets (pending); DEF byte-identical to signoff-7; views equal apart from dates
+row-2,2026-12-23,4b94c40 + working tree,global route,,,,862,,,,KV banks in one north row with the sketch RAM between the pairs: read multiplexers settle under the sketch RAM; not routed (closure-2)
+row-3,2026-12-23,4b94c40 + working tree,global route,,,,115,,,,KV banks in one north row as two pairs; 1024 read nets cross bank 1 or 2 on M6; not routed (closure-2)
+spine-1,2026-12-23,4b94c40 + working tree,final,0.0110,0.0,0.0027,6,0,,,KV spine 28 um from the west edge; sorter and estimator fenced; flow's own figures; sorter nets above 1.3: 34 (worst 3.67)
+spine-2,2026-12-23,4b94c40 + working tree,global route,-0.0185,-0.0224,0.0081,1286,,,,spine-1 with QK and PV fenced: QK fence too full; not routed
+signoff-8,2026-12-23,f7aa70b,sign-off,0.0425,0.0,0.0044,6,0,13794,84254,make signoff from a clean clone: FAIL on electrical (4 ECO hold-buffer pins at 385 ps slew) clocks (port skew 56.1 ps) and record; IR 11.6 mV; sorter nets above 1.3: 14 (worst 1.63); power ratio 5.2%
+so-t2,2026-12-23,a4eaade + working tree,sign-off --only clocks slack electrical,,,,,,,,leaf buffers of result port registers sized up: port skew 47.2 ps (limit 46.9); slack and electrical pass
