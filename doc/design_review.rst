@@ -136,7 +136,7 @@ top-level testbench.
      - The PV fence starts at y = 3.51 um, above the gate row, and 4 um east
        of bank 3's halo.
      - ``make check-floorplan`` (fences clear of the halos), the clock
-       stage's legal placement, and ``make clock-report`` in signoff-8
+       stage's legal placement, and ``make clock-report`` in signoff-10
    * - D14
      - Branch lengths now differ by 67 to 128 um (sorter and PV about 180 um
        from the gates, the estimator and the KV banks' clock pins about 280
@@ -149,7 +149,7 @@ top-level testbench.
        ECO stage repairs hold on the routed layout against the extracted
        tree.
      - ``make clock-report`` (branch means at SS and FF) and the sign-off
-       slack check in signoff-8
+       slack check in signoff-10 (branch means within 28.1 ps at SS)
    * - D15
      - The result pins could stand anywhere on the east edge below the
        sketch RAM, up to 107 um from PV's fenced registers, and above
@@ -159,7 +159,7 @@ top-level testbench.
      - The result pins are spread from the core's bottom edge to the top of
        the PV fence (y = 58 um).
      - ``make check-floorplan`` (pin sides), the sign-off's port budget check
-       in signoff-8
+       in signoff-10
    * - D16
      - The specification placed the sorter fence "4 um east of the spine's
        halo, at the die's centre line"; it starts 2.34 um from the halo and
@@ -189,5 +189,5 @@ top-level testbench.
      - none
      - The list binds the layout's repair only. Synthesis keeps its own
        list and adds 2,122 gates (trial synthesis netlist).
-     - synthesis netlist of signoff-8
+     - synthesis netlist of signoff-10
 

@@ -5,12 +5,11 @@ Ulva-TKA integration
 SRAM macros, its power grid up to M9 and its clock trees inside. You place it
 as a hard macro and connect three streams, an APB port, two clocks, two
 resets, the scan ports and the supplies. The views and figures in this guide
-come from run signoff-7, a rebuild from a clean checkout in which the
-sign-off command gave SIGNOFF PASS and one of the project's own checks (the
-sorter wirelength) failed. Release 1.0 (tag ``release-1.0``) was rebuilt
-from a clean clone of its own commit in run release-2, with the same layout
-byte for byte, the same figures, and the same views apart from the date
-stamps in the GDS and SPEF files. The figures that a later layout can change are collected under
+come from run signoff-10, a rebuild of release 1.1's layout from a clean
+checkout of commit a151c50, in which the sign-off command gave SIGNOFF PASS
+and one of the project's own checks (the sorter wirelength) failed. Release
+1.0 (commit acaff7c) had the KV spine at the centre of the die, and its views
+are not those described here. The figures that a later layout can change are collected under
 `Figures for integration`_, each with the run that produced it.
 
 Hand-off views
@@ -20,7 +19,7 @@ Hand-off views
 ``build/flow/handoff/`` and the log of each session to
 ``build/flow/handoff_logs/``. It takes the parasitics from the sign-off
 extraction, so ``make signoff`` must run first. The views described here were
-written in signoff-7 and again in release-2.
+written in signoff-10.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +124,8 @@ M5 along the north and south edges. The abstract gives each pin's place.
      - ``res_valid``, ``res_ready``, ``res_side``, ``res_data``
      - east
      - M4
-     - south of the sketch RAM, in that order from the south-east corner up
+     - from the south-east corner up to 58 um, beside the PV region, in that
+       order
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - south
@@ -333,7 +333,7 @@ inverts its data. The chain lengths and the chains that invert are given under
 
 The project's scan shift simulation of the routed netlist, without cell
 delays and with a 5 ns clock, passed every bit through all 16 chains in
-signoff-7. Shift timing at 200 MHz rests on the sign-off of the shift mode.
+signoff-10. Shift timing at 200 MHz rests on the sign-off of the shift mode.
 Capture, with ``test_mode`` high and ``scan_en`` low, is neither a timed mode
 nor simulated, and no test patterns are part of the hand-off.
 
@@ -380,73 +380,72 @@ specified macro powers.
    * - Figure
      - Value
      - Run
-   * - Worst setup slack at SS, both modes (inside the estimator)
-     - +37.5 ps
-     - signoff-7, sign-off
-   * - Worst hold slack at FF, both modes (``apb_paddr[4]`` into its port
-       register)
-     - +6.0 ps
-     - signoff-7, sign-off
+   * - Worst setup slack at SS, both modes
+     - +13.6 ps
+     - signoff-10, sign-off
+   * - Worst hold slack at FF, both modes (window write data into the
+       sketch RAM)
+     - +2.5 ps
+     - signoff-10, sign-off
    * - Worst slack in the timing model sessions, without port drive
-     - setup +37.3 ps at SS, hold -2.7 ps at FF and -0.6 ps at TT, on
-       ``scan_in`` into the first flop of its chain. Without the assumed
-       BUFx4 driver the scan input needs about 4 ps more of external delay
-       for hold at FF.
-     - signoff-7, hand-off
+     - setup +21.6 ps at SS, hold +2.6 ps at FF, +8.7 ps at TT and +11.2 ps
+       at SS. The ECO stage repairs hold against ideal input edges, so no
+       input needs the assumed BUFx4 driver.
+     - signoff-10, hand-off
    * - ``clk`` insertion delay to all registers (mean), SS and FF
-     - 359 ps, 194 ps
-     - signoff-7, clock report
+     - 392 ps, 205 ps
+     - signoff-10, clock report
    * - ``pclk`` insertion delay to all registers (mean), SS and FF
-     - 104 ps, 56 ps
-     - signoff-7, clock report
-   * - ``clk`` clock-tree path in the SS timing model, at zero input slew
-     - 307 ps (earliest) to 388 ps (latest)
-     - signoff-7, hand-off
+     - 139 ps, 73 ps
+     - signoff-10, clock report
+   * - Port registers against the mean clock arrival, SS
+     - within 38.7 ps
+     - signoff-10, sign-off
    * - Standard-cell power at SS, workload
-     - 32.6 mW (clock 11.5, registers 11.1, logic 10.0)
-     - signoff-7, sign-off
+     - 32.9 mW (clock 11.1, registers 11.1, logic 10.7)
+     - signoff-10, sign-off
    * - Macro power at SS, workload
      - 69.4 mW, estimate (from the kit's typical views and the specified
        macro powers)
-     - signoff-7, sign-off
+     - signoff-10, sign-off
    * - Block power at SS, workload
-     - 102.1 mW, estimate
-     - signoff-7, sign-off
+     - 102.3 mW, estimate
+     - signoff-10, sign-off
    * - Standard-cell power at TT, full load
-     - 38.6 mW (clock 14.7)
-     - signoff-7, own check
+     - 38.6 mW (clock 14.0)
+     - signoff-10, own check
    * - Standard-cell power at TT, idle
-     - 2.18 mW, 5.7% of full load (limit 15%)
-     - signoff-7, own check
+     - 1.97 mW, 5.1% of full load (limit 15%)
+     - signoff-10, own check
    * - Specified macro power for IR analysis
      - 8 mW for each of the four 256x256, 4 mW for the 64x256, 3 mW for
        each of the two 64x64, all estimates
      - specification
    * - Static drop at SS on ``VDD``
-     - 12.0 mV (1.91%), estimate
-     - signoff-7, sign-off
+     - 11.6 mV (1.84%), estimate, worst at ``u_query_ram0``
+     - signoff-10, sign-off
    * - Static drop at SS on ``VSS``
-     - 9.8 mV (1.56%), estimate
-     - signoff-7, sign-off
+     - 9.4 mV (1.49%), estimate
+     - signoff-10, sign-off
    * - Static drop left for the chip within the specification's limit
-     - 0.6 mV (0.09%) on ``VDD``, 2.8 mV (0.44%) on ``VSS``, estimates
-     - from signoff-7
+     - 1.0 mV (0.16%) on ``VDD``, 3.2 mV (0.51%) on ``VSS``, estimates
+     - from signoff-10
    * - Scan chain lengths
      - 82 flops in chain 0, 1,126 in chains 1, 2, 4, 6, 8, 10, 12 and 14,
        and 1,127 in chains 3, 5, 7, 9, 11, 13 and 15
-     - signoff-7, own check
+     - signoff-10, own check
    * - Chains that invert their data
      - 3, 5, 7, 9, 11, 13 and 15
-     - signoff-7, own check
+     - signoff-10, own check
    * - Cycles per group, workload with bank conflicts
      - 256
-     - signoff-7, testbench ``workload``
+     - signoff-10, testbench ``workload``
    * - Cycles per group without bank conflicts
      - 256
-     - signoff-7, testbench ``conflict_free``
+     - signoff-10, testbench ``conflict_free``
    * - Window load into an idle engine
      - 1,056 cycles
-     - signoff-7, testbench ``workload``
+     - signoff-10, testbench ``workload``
 
 What was not checked
 --------------------
@@ -458,6 +457,7 @@ antenna check does not apply to this kit, so antenna effects on the nets
 that cross the block's edge are unchecked.
 
 The sign-off command's DRC runs its deck on a sample of 119 of the die's 594
-windows a run. The default draw and six more (release-2) found no marker in
-the rules it judges; the windows that no draw reached have not been
-checked, and 14 rules that stock blocks also break are not judged.
+windows a run. On release 1.0's GDS the default draw and six more found no
+marker in the rules it judges; on release 1.1's GDS only the default draw
+ran (signoff-10). The windows that no draw reached have not been checked,
+and 15 rules that stock blocks also break are not judged.

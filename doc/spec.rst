@@ -691,10 +691,11 @@ the registers of their branch.
 The result port registers stand at the far end of the PV branch, some of
 them behind a clock gate. The sign-off holds every port register within 5%
 of the period (46.9 ps) of the mean arrival of all port registers, and two
-of them arrived 56 ps after it (signoff-8). After the tree is built, the
-flow sizes the result port registers' leaf buffers up to BUFx8 and takes
-out the root buffer of a gate's subtree above them, so that the gate drives
-its few leaves itself.
+of them arrived 56 ps after it (signoff-8), and 84 ps after it once the
+roots were BUFx6f (signoff-9). After the tree is built, the flow sizes the
+result port registers' leaf buffers up to BUFx12f, takes out the root
+buffer of a gate's subtree above them, and sizes that gate up to ICGx4, so
+that the gate drives its few leaves itself.
 
 Scan chains are stitched branch by branch and, within a branch, clock net
 by clock net, so that neighbours in a chain share a clock gate or a leaf and
@@ -702,7 +703,10 @@ see little skew.
 
 The table gives the insertion delay (mean arrival at the register clock
 pins, midway between early and late) and the skew of each branch, from run
-signoff-7.
+signoff-10 (``make clock-report``). The branch means at SS lie within 28.1 ps
+of each other (release 1.0: 28 ps). PV's branch has the widest skew (98 ps
+at SS, from 383 to 481 ps); its cause was not traced, and the sign-off's
+slack check passes with it.
 
 .. list-table::
    :header-rows: 1
@@ -715,53 +719,53 @@ signoff-7.
      - FF skew (ps)
    * - free-running ``clk``
      - 1512
-     - 359
-     - 32
-     - 202
-     - 22
+     - 386
+     - 39
+     - 214
+     - 23
    * - estimator
      - 776
-     - 367
-     - 24
-     - 203
-     - 11
+     - 385
+     - 43
+     - 200
+     - 23
    * - sorter
      - 1440
-     - 376
-     - 31
-     - 207
-     - 21
+     - 397
+     - 61
+     - 208
+     - 32
    * - gather, with the KV banks
      - 4060
-     - 365
+     - 380
+     - 55
+     - 203
      - 32
-     - 194
-     - 22
    * - QK, with the query RAMs' read port
      - 5111
-     - 357
-     - 34
-     - 190
-     - 23
+     - 389
+     - 55
+     - 204
+     - 29
    * - PV
      - 4001
-     - 348
-     - 31
-     - 190
-     - 22
+     - 408
+     - 98
+     - 206
+     - 52
    * - ``pclk``
      - 87
-     - 104
-     - 12
-     - 56
-     - 5
+     - 139
+     - 3
+     - 73
+     - 3
    * - ``clk``, all branches
      - 16900
-     - 359
-     - 51
-     - 194
-     - 36
+     - 392
+     - 116
+     - 205
+     - 53
 
-The clock network takes 38.0% (14.7 of 38.6 mW) of the standard-cell power at TT in the
-workload's full-load window and 61.7% (1.35 of 2.18 mW) in its idle window (signoff-7, own
+The clock network takes 36.2% (14.0 of 38.6 mW) of the standard-cell power at TT in the
+workload's full-load window and 57.3% (1.13 of 1.97 mW) in its idle window (signoff-10, own
 power check).

@@ -95,6 +95,9 @@ the clock tree stage's repair had placed abutted or in neighbouring rows.
        each legalization (``align_sorter_pairs``)
      - 5
      - 1.39
+   * - signoff-10, after the clock changes below
+     - 6 of 5,435
+     - 2.09
 
 A pin pair stacked in neighbouring rows is reached through an M3 jog between
 access points further apart than the pin centres, and a reroute finds the
@@ -131,10 +134,26 @@ the stock analysis, which had neither, is turned off.
 
    * - Figure
      - release 1.0
-     - spine-3
+     - spine-3 and signoff-10
    * - Flow's drop, VDD / VSS
      - 19.4 mV / 2.79% (stock analysis)
      - 10.7 mV / 8.8 mV, both at ``u_query_ram0`` (6.34, 123.12) um
-   * - Sign-off drop
-     - 12.0 mV (1.91%)
-     - 11.6 mV (1.85%) at ``u_query_ram0`` (6.34, 123.12) um
+   * - Sign-off drop, VDD / VSS
+     - 12.0 mV (1.91%) / 9.8 mV
+     - 11.6 mV (1.84%) / 9.4 mV, VDD worst at ``u_query_ram0`` (signoff-10)
+
+Clock network
+-------------
+
+The new floorplan's tree took 16.3 mW at TT in the full-load window against
+14.7 mW in release 1.0, 2,142 of its buffers being BUFx12f roots of the
+small clock nets below synthesis' clock gates. BUFx6f roots brought it to
+13.95 mW (signoff-9), but put the result port registers behind a gate 83.6
+ps after the mean arrival of all port registers (limit 46.9 ps). Sizing
+those registers' leaves to BUFx12f, taking out their gate's subtree root and
+sizing the gate to ICGx4 brought them within 38.7 ps (signoff-10). Gates
+placed at the die's centre instead of the ``clk`` pin saved another 0.5 mW
+but spread the branch means to 30.4 ps on the flow's parasitics, against
+26.4 ps at the pin, so the gates stay at the pin.
+
+The remaining steps are in signoff-8 and signoff-10.

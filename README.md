@@ -10,87 +10,95 @@ ASAP7 block at 1.0667 GHz (0.9375 ns) with seven SRAM macros, built at
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run `release-2` (commit acaff7c; the same image as
-run `signoff-7`), drawn by `make picture`
-(`scripts/layout_image.tcl`) from the final DEF. The four KV banks form the
-spine at the top centre, the query RAMs sit at the west edge and the sketch
-RAM at the north-east corner. `doc/placement_units.png` shows where each
-unit's cells were placed in an earlier layout (`final-2`).
+The routed layout of run `signoff-10` (commit a151c50), drawn by `make picture`
+(`scripts/layout_image.tcl`) from the final DEF. The four KV banks form a
+spine of two columns flush with the north edge, 28 um from the west edge,
+with the query RAMs at the west edge and the sketch RAM in the north-east
+corner. The sorter, the estimator and PV stand in fenced regions east of the
+spine. `doc/placement_units.png` shows where each unit's cells are placed,
+with a legend and the fences (`make placement-picture`).
 
-**Status: release 1.0, not signed off.** Release 1.0 is commit acaff7c,
-tagged `release-1.0`. `make signoff` and then `make handoff` from a clean
-clone of that commit (run `release-2`, `runs/release-2.rst`) gave SIGNOFF
-PASS from the sign-off command (29 passed, its record check among them), and
-five of the project's six own checks passed. The sorter wirelength check
-fails: 39 of the sorter's 5,373 nets route above 1.3 times their Steiner
-length. It is listed in `signoff/pending` after three attempts
-(`runs/closure-1.rst`), so the block is not signed off. The final DEF of
-release-2 is byte-identical to that of run `signoff-7` (commit bbf1e8d), and
-its hand-off views equal signoff-7's apart from date stamps. Under the
-release bars the sign-off command also passed on that layout
-(`runs/release-1.rst`), since it does not judge the project's own checks.
-The commits after the tag add the records of release-2 and the equivalence
-proof of the final netlist (`make equivalence-final`); they change no input
-of the layout. The RTL is frozen at commit 84035d6.
+**Status: release 1.1, not signed off.** Run `signoff-10`, a `make signoff` from a
+clean clone of commit a151c50, gave SIGNOFF PASS from the sign-off command
+(28 passed), and five of the project's six own checks passed with it, as
+did the equivalence proof of the final netlist. The sorter wirelength check
+fails on 6 of 5,435 nets (worst 2.09), so the block is not signed off; the
+item stays in `signoff/pending` (`runs/closure-2.rst`). The release commit
+adds the records of that run to a151c50 and changes no input of the layout.
+The RTL is frozen at commit 84035d6.**
+
+## Releases
+
+| Release | Commit | What changed |
+|---|---|---|
+| 1.0 | acaff7c | First layout through the whole sign-off (SIGNOFF PASS, run `release-2`). The sorter wirelength was pending with 39 nets above 1.3. |
+| 1.1 | the commit that records run `signoff-10` (its layout inputs are those of a151c50) | The KV spine moved 28 um from the west edge, with fences for the sorter, the estimator and PV, so that no macro separates sorter pins; sorter padding and same-row pairs; a hold ECO on the routed layout against ideal input edges; every macro supply pin joined; a workload IR report in the flow; BUFx6f clock roots and sized result port clocking. |
+
+Each release builds from a clean checkout of its commit with `make signoff`
+and `make handoff`.
 
 ## Targets and results
 
-Figures from run `release-2` (commit acaff7c, tag `release-1.0`): the
-whole sign-off, the project's own checks on its layout, `make clock-report`,
-and the bench on the RTL. Every figure equals that of run `signoff-7`
-(commit bbf1e8d), which built the same layout.
+Figures from run `signoff-10` (commit a151c50): the whole sign-off, the
+project's own checks on its layout, `make clock-report`, `make handoff` and
+the bench on the RTL.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup at SS, both modes | 0.9375 ns, 28 ps uncertainty, 5% derate | +37.5 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +6.0 ps |
+| Core clock, setup at SS, both modes | 0.9375 ns, 28 ps uncertainty, 5% derate | +13.6 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +2.5 ps |
+| Hold at FF in the hand-off views, no port drive | at least 0 | +2.6 ps at FF, +8.7 ps at TT (`make handoff`) |
 | Sustained throughput with bank conflicts | at most 280 cycles a group | 256 (bench `workload`) |
 | Throughput without conflicts | 256 cycles a group | 256 (bench `conflict_free`) |
 | Window load | 1,056 cycles | 1,056 (bench `workload`) |
 | Ranking after the last sketch read | at most 14 cycles | 12 at W = 4 (RTL assertion in every run) |
 | Merge loop | 4 cycles | 4 (RTL assertion in every run) |
-| Port registers against the mean clock arrival | ASAP7: 5% or 30 ps | within 22.4 ps |
-| Clock skew, clock slew at TT | slew 60 ps | 51 ps, 23 ps (sign-off); per branch in the specification, section Clock structure |
-| Static IR drop at SS, per rail | 2% (12.6 mV) | 1.91% (12.0 mV), estimate (typical macro views and stated macro powers) |
-| SLVT share of cells | at most 28% | 5.5% (own check) |
-| Standard-cell idle power at TT | at most 15% of full load | 5.7%: 2.18 of 38.6 mW (own check) |
-| Sorter nets against their Steiner length | each at most 1.3 | **missed**: 39 of 5,373 nets above 1.3, worst 3.58, aggregate 1.026 (own check, pending) |
+| Port registers against the mean clock arrival | ASAP7: 5% or 30 ps | within 38.7 ps (46.9 ps allowed) |
+| Clock skew, clock slew at TT | slew 60 ps | 116 ps, 26 ps (sign-off); per branch in the specification, section Clock structure |
+| Static IR drop at SS, per rail | 2% (12.6 mV) | 1.84% (11.6 mV), estimate (typical macro views and stated macro powers); the flow's own report: 10.7 mV on VDD, 8.8 mV on VSS |
+| SLVT share of cells | at most 28% | 5.0% (own check) |
+| Standard-cell idle power at TT | at most 15% of full load | 5.1%: 1.97 of 38.6 mW; clock network 14.0 mW at full load (own check) |
+| Sorter nets against their Steiner length | each at most 1.3 | **missed**: 6 of 5,435 nets above 1.3, worst 2.09, aggregate 1.012 (own check, pending); no sorter net has pins on both sides of a macro |
 | Utilization | 46% at the floorplan | 46.0% at the floorplan, 48.9% final |
 | Outline | 1.2:1, die fixed at RTL freeze | die 261.792 x 218.160 um (57,113 um2) |
 | Macro area | at least 13,196 um2 | 13,196 um2 |
-| Cells | about 50,000, ceiling 100,000 | 64,615 synthesized, 81,169 placed with scan, tree, 6,346 hold buffers, taps |
-| DRC, LVS, router markers | clean | 0 judged markers in seven draws of 119 of 594 windows, clean, 0 |
+| Cells | about 50,000, ceiling 100,000 | 64,615 synthesized, 83,511 (6,984 hold buffers) placed with scan, tree, hold buffers, taps |
+| DRC, LVS, router markers | clean | 0 judged markers in the deck's 119 sampled windows, clean, 0 |
 | Scan | 16 chains, shift at 200 MHz | 82 and 15 x 1,126 or 1,127 flops, shift simulation passes (own check) |
-| Power at SS, workload | | 102.1 mW, 69.4 mW of it the macros (estimate) |
+| Power at SS, workload | | 102.3 mW, 69.4 mW of it the macros (estimate) |
 
-The IR drop (0.6 mV to spare) is the thinnest margin.
+The thinnest margins are hold at FF (+2.5 ps in the sign-off, after the
+ECO's 3 ps target) and setup at SS (+13.6 ps).
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review; the reference model
-and its format check; the RTL of all six units, frozen at commit 84035d6; the
-testbench (twelve runs, bit-exact against the model), coverage and mutants;
-constraints by mode; synthesis, floorplan, power grid, scan, clock tree,
-routing and GDS; equivalence of the placed and the final netlist with the
-RTL; the clock structure (unit gates at the clock
-pin, chosen tree cells and clusters, a report per branch); scan chains
-ordered by branch and clock net, which halved the hold buffers; five of the
-six own checks; the hand-off views (`make handoff`: GDS, abstract LEF,
-netlist, and Liberty, SPEF and SDC at SS, TT and FF), read once as chip
-integration would (`runs/handoff-1.rst`); the integration notes (`doc/integration.rst`); and
-release 1.0, rebuilt from a clean clone of its commit with the same layout
-(`runs/release-2.rst`).
+Closed: the specification, interface and design review (with the review of
+the new floorplan, D13 to D19); the reference model and its format check;
+the RTL of all six units, frozen at commit 84035d6; the testbench (twelve
+runs, bit-exact against the model), coverage and mutants; constraints by
+mode; synthesis, floorplan, power grid, scan, clock tree, routing, the hold
+ECO and GDS; equivalence of the placed and the final netlist with the RTL;
+the floorplan in which no macro separates sorter pins (`make
+sorter-spread`: 0 of 5,258 nets); the macro supply pins, all joined, and the
+flow's own drop report with the workload's activity and the specified macro
+powers; hold at every input port without the assumed driver, in the block
+and in the hand-off views; the clock network at 14.0 mW at TT (release 1.0:
+14.7 mW); five of the six own checks; the hand-off views (`make handoff`);
+the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Sorter wirelength, net by net: 39 nets above 1.3 (pending). Most are
-  lanes that the placer splits across the east KV bank, which route over it
-  with detours, and sub-micron nets between abutted cells. A region for the
-  sorter overflowed the channel or crowded the estimator, and padding for pin
-  access cost hold at the KV banks (`runs/closure-1.rst`).
-- The new clock tree takes more power than the stock one (clock 14.7 against
-  10.7 mW at TT, full load), and its unit branches arrive up to 28 ps apart
-  at SS.
+- Sorter wirelength, net by net: 6 nets above 1.3 (pending), down from 39.
+  They are nets of under 1.4 um between cells that the legalizer stacks in
+  neighbouring rows, reached through an M3 jog between access points that
+  lie further apart than the pin centres. Padding, a reroute and moving
+  two-pin loads into their driver's row were tried (`runs/closure-2.rst`).
+- The unit branches arrive up to 28.1 ps apart at SS (release 1.0: 28 ps),
+  0.1 ps more. Hold buffers rose from 6,346 to 6,984, and the wire length
+  from 631,792 to 778,855 um, with the spine moved west.
+- Global route ends with 5 to 14 gcell edges above the capacity that it
+  keeps for detailed routing, all with free tracks (GRT-9010); the
+  detailed router leaves no violation.
 - A window load whose sketch rows arrive while a group is being ranked takes
   up to 1,067 cycles, because the sketch macro's port is busy one cycle in
   four. The bench's 1,056 is measured with the engine idle.
@@ -99,16 +107,14 @@ Open:
 - The Liberty views leave out the clock-crossing exceptions, which the
   timing model writer drops. Each corner's hand-off SDC is right at that
   corner only.
-- DRC is judged on samples. The sign-off command's deck runs on 119 of the
-  die's 594 windows in a run, and 14 rules that stock blocks also break
-  (about 117,000 markers) are not judged. On release 1.0's GDS the default
-  draw and six more (seeds 1 to 6) all passed with 0 judged markers; draws
-  overlap, and the rest of the die has not been checked (`runs/release-2.rst`).
-- The sign-off command's equivalence check leaves 40 of its 52,942 compare
-  points (the estimator's score registers) to 20,000 random cycles. The
-  project's own proof of the final netlist (`make equivalence-final`) proved
-  all of its 1,993 compare points on release 1.0's netlist
-  (`runs/release-2.rst`).
+- DRC is judged on samples: the sign-off command's deck runs on 119 of the
+  die's 594 windows in a run, and 15 rules that stock blocks also break
+  (113,747 markers in signoff-10) are not judged.
+- The sign-off command's equivalence check leaves 40 compare points (the
+  estimator's score registers) to random cycles. The project's own proof of
+  the final netlist (`make equivalence-final`) proved them in signoff-10.
+- The release bars (`signoff run --release`) on signoff-10's layout: see
+  `runs/signoff-10.rst`.
 
 ## Building and testing
 
@@ -126,8 +132,10 @@ whole sign-off, then the project's own checks (`own-*` targets) and the
 equivalence proof of the final netlist against the RTL
 (`equivalence-final`), and `make handoff` then writes the hand-off views to
 `build/flow/handoff/`. Other targets: `synth`, `floorplan`, `place`, `cts`,
-`route`, `final`, `gds`, `picture`, `clock-report`, `equivalence` (the
-placed netlist), `early`, `check-floorplan`. Results go to `build/`.
+`route`, `eco` (the hold repair on the routed layout), `final`, `gds`,
+`picture`, `placement-picture`, `sorter-spread`, `clock-report`,
+`equivalence` (the placed netlist), `early`, `check-floorplan`. Results go
+to `build/`.
 
 The project needs the `signoff` command, which is the sign-off of record
 (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
