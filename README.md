@@ -18,24 +18,27 @@ corner. The sorter, the estimator and PV stand in fenced regions east of the
 spine. `doc/placement_units.png` shows where each unit's cells are placed,
 with a legend and the fences (`make placement-picture`).
 
-**Status: release 1.1, not signed off.** Run `signoff-10`, a `make signoff` from a
+**Status: release 1.1, not signed off.** Release 1.1 is commit ad01d4f. Run `signoff-10`, a `make signoff` from a
 clean clone of commit a151c50, gave SIGNOFF PASS from the sign-off command
 (28 passed), and five of the project's six own checks passed with it, as
 did the equivalence proof of the final netlist. The sorter wirelength check
 fails on 6 of 5,435 nets (worst 2.09), so the block is not signed off; the
 item stays in `signoff/pending` (`runs/closure-2.rst`). The release commit
 adds the records of that run to a151c50 and changes no input of the layout.
-The RTL is frozen at commit 84035d6.**
+The RTL is frozen at commit 84035d6.
 
 ## Releases
 
 | Release | Commit | What changed |
 |---|---|---|
 | 1.0 | acaff7c | First layout through the whole sign-off (SIGNOFF PASS, run `release-2`). The sorter wirelength was pending with 39 nets above 1.3. |
-| 1.1 | the commit that records run `signoff-10` (its layout inputs are those of a151c50) | The KV spine moved 28 um from the west edge, with fences for the sorter, the estimator and PV, so that no macro separates sorter pins; sorter padding and same-row pairs; a hold ECO on the routed layout against ideal input edges; every macro supply pin joined; a workload IR report in the flow; BUFx6f clock roots and sized result port clocking. |
+| 1.1 | ad01d4f (its layout inputs are those of a151c50, built in run `signoff-10`) | The KV spine moved 28 um from the west edge, with fences for the sorter, the estimator and PV, so that no macro separates sorter pins; sorter padding and same-row pairs; a hold ECO on the routed layout against ideal input edges; every macro supply pin joined; a workload IR report in the flow; BUFx6f clock roots and sized result port clocking. |
 
 Each release builds from a clean checkout of its commit with `make signoff`
-and `make handoff`.
+and `make handoff`. Release 1.0 was rebuilt that way from acaff7c (run
+`release-2`), and release 1.1's layout from a151c50 (run `signoff-10`); the
+release commit ad01d4f changes only documents and records over it, and no run was
+made from ad01d4f itself.
 
 ## Targets and results
 
