@@ -37,3 +37,4 @@ signoff-8,2026-12-23,f7aa70b,sign-off,0.0425,0.0,0.0044,6,0,13794,84254,make sig
 so-t2,2026-12-23,a4eaade + working tree,sign-off --only clocks slack electrical,,,,,,,,leaf buffers of result port registers sized up: port skew 47.2 ps (limit 46.9); slack and electrical pass
 signoff-9,2026-12-23,4aaac55,sign-off,0.0143,0.0,0.0045,,0,13501,83491,make signoff from a clean clone: FAIL on clocks only (port skew 83.6 ps at SS: u_pv.side[53] behind a drive-1 gate); clock network 13.95 mW at TT; own wirelength 8 nets
 signoff-10,2026-12-23,a151c50,sign-off,0.0136,0.0,0.0025,,0,13514,83511,make signoff from a clean clone with --record: SIGNOFF PASS (28 passed); own wirelength fails on 6 nets (worst 2.09; pending); hand-off hold at FF +2.6 ps without drive; IR 11.6 mV; 6984 hold buffers
+release-3,2026-12-24,a151c50,sign-off --release,0.0136,0.0,0.0025,,0,13514,83511,signoff-10's layout under the release bars: SIGNOFF PASS (29 passed; record 25 of 25); the own wirelength item stays pending

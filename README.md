@@ -116,8 +116,10 @@ Open:
 - The sign-off command's equivalence check leaves 40 compare points (the
   estimator's score registers) to random cycles. The project's own proof of
   the final netlist (`make equivalence-final`) proved them in signoff-10.
-- The release bars (`signoff run --release`) on signoff-10's layout: see
-  `runs/signoff-10.rst`.
+- Under the release bars (`signoff run --release`, run `release-3`,
+  `runs/release-3.rst`) the sign-off command also gave SIGNOFF PASS on
+  signoff-10's layout (29 passed, its record check 25 of 25), since it does
+  not judge the project's own checks.
 
 ## Building and testing
 
