@@ -90,6 +90,28 @@ def code_key(rng, code):
     return int4_word([sign * rng.choice((6, 7)) for sign in CODES[code]])
 
 
+def ranked_key(rng, code, rank):
+    """A key of set code that scores 7 * (48 + sevens), which puts it at rank.
+
+    Ranks 2j - 1 and 2j share a score, so the lower key index goes first.
+    """
+    sevens = 8 - (rank + 1) // 2
+    magnitudes = [7] * sevens + [6] * (8 - sevens)
+    rng.shuffle(magnitudes)
+    return int4_word([sign * magnitude for sign, magnitude in zip(CODES[code], magnitudes)])
+
+
+def ranked_set(pools, banks):
+    """Take a free key from the bank of each rank, keeping each tied pair in index order."""
+    keys = []
+    for rank, bank in enumerate(banks):
+        after = keys[-1] if rank and rank % 2 == 0 else -1
+        key = min(key for key in pools[bank] if key > after)
+        pools[bank].remove(key)
+        keys.append(key)
+    return keys
+
+
 def code_sketches(rng, sets):
     """Key sketches for a list of 16 disjoint key sets, set t coded as t."""
     sketch = [None] * 256
@@ -575,8 +597,49 @@ def case_reset_access():
     return case
 
 
+# Bank of each rank for the four sets of the in-order worst case, and the
+# codes of each group's heads. Of the rank orders tried, random mixes over
+# banks 0 and 1 like this one were the slowest in order, and none lost more
+# than one cycle in the run. Every head in one repeated order, alternating
+# banks or not, lost none.
+WORST_BANKS = ["1011111010100001", "0111000000110001", "1000001010000100", "1111100001000110"]
+WORST_HEADS = ("1001 1120 0020 1203 0221 1112 0320 1131 0322 2212 1330 2013 "
+               "3132 0010 2212 2212 2322 1120 0102 0112 2233 3302 3031 2232").split()
+
+
+def case_in_order_worst():
+    case = Case("in_order_worst", 113)
+    rng = case.rng
+
+    # Place each rank of the four sets in its bank
+    pools = [list(range(bank, 256, 4)) for bank in range(4)]
+    sets = [ranked_set(pools, [int(bank) for bank in banks]) for banks in WORST_BANKS]
+    sketch = [None] * 256
+    for code, keys in enumerate(sets):
+        for rank, key in enumerate(keys):
+            sketch[key] = ranked_key(rng, code, rank)
+
+    # Spread the other keys over codes that no head selects
+    rest = [key for pool in pools for key in pool]
+    rng.shuffle(rest)
+    for index, key in enumerate(rest):
+        sketch[key] = code_key(rng, len(sets) + index % (16 - len(sets)))
+
+    keys, values, _ = window_random(rng)
+    window = case.add_window(keys, values, sketch, order="sketch_first_in_order")
+    for number, heads in enumerate(WORST_HEADS):
+        codes = [int(code) for code in heads]
+        queries = [fp8_row(rng, rng.choice((3, 5, 7, 9))) for _ in range(4)]
+        case.add_group(number == len(WORST_HEADS) - 1, [code_query(code) for code in codes], queries)
+        for code in codes:
+            assert top_keys(case, window, code_query(code)) == sets[code]
+    case.add_phase([window], 0, len(WORST_HEADS))
+    return case
+
+
 CASES = [case_workload, case_conflict_free, case_one_bank, case_ties, case_fp8_extremes, case_backpressure,
-         case_windows, case_apb, case_reset_core, case_reset_apb, case_reset_both, case_reset_access]
+         case_windows, case_apb, case_reset_core, case_reset_apb, case_reset_both, case_reset_access,
+         case_in_order_worst]
 
 
 def main():
