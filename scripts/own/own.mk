@@ -7,6 +7,8 @@ OWN_NETLIST ?= $(BUILD_DIR)/placed.v
 OWN_ROUTED_DEF ?= $(OWN_DEF)
 OWN_SPEF ?=
 OWN_SDC ?= constraints/ulva_tka_func.sdc
+OWN_BENCH ?= tb/tb_ulva_tka.sv
+OWN_RTL ?= $(RTL)
 
 # Results, processors and interpreter
 OWN_DIR ?= build/own-checks
@@ -65,7 +67,7 @@ own-xreset:
 	$(OWN_PYTHON) scripts/own/sim_netlist.py $(OWN_NETLIST) $(OWN_DIR)/xreset/netlist_sim.v
 	@echo "Simulating the RTL, log in $(OWN_DIR)/xreset/rtl.log"
 	$(OWN_PIN) $(call simulate,$(OWN_DIR)/xreset/rtl.log,tb_reset_known_outputs,\
-		tests/reset/tb_reset_known_outputs.sv $(RTL) $(OWN_MACRO_MODELS) $(OWN_CELL_MODELS),\
+		tests/reset/tb_reset_known_outputs.sv $(OWN_RTL) $(OWN_MACRO_MODELS) $(OWN_CELL_MODELS),\
 		-G KEYS_PER_CYCLE=$(KEYS_PER_CYCLE)) || echo "The simulator exited with $$?"
 	@echo "Simulating the netlist, log in $(OWN_DIR)/xreset/netlist.log"
 	$(OWN_PIN) $(call simulate_gates,$(OWN_DIR)/xreset/netlist.log,tb_reset_known_outputs,\
@@ -78,17 +80,17 @@ own-power-activity:
 	$(OWN_PYTHON) scripts/own/sim_netlist.py $(OWN_NETLIST) $(OWN_DIR)/power/netlist_sim.v
 	@echo "Running the workload on the netlist, log in $(OWN_DIR)/power/workload.log"
 	$(OWN_PIN) $(call simulate_gates,$(OWN_DIR)/power/workload.log,tb_ulva_tka,\
-		tb/tb_ulva_tka.sv $(call OWN_GATE_FILES,power),+test=workload) || echo "The simulator exited with $$?"
+		$(OWN_BENCH) $(call OWN_GATE_FILES,power),+test=workload) || echo "The simulator exited with $$?"
 	$(OWN_PYTHON) scripts/own/power_ratio.py windows --log $(OWN_DIR)/power/workload.log > $(OWN_DIR)/power/windows.sh \
 		|| { cat $(OWN_DIR)/power/windows.sh; exit 1; }
 	cat $(OWN_DIR)/power/windows.sh
 	@echo "Recording activity in both windows"
 	. $(OWN_DIR)/power/windows.sh && \
 	{ $(OWN_PIN) $(call simulate_activity,$(OWN_DIR)/power/full.log,tb_ulva_tka,\
-		tb/tb_ulva_tka.sv $(call OWN_GATE_FILES,power),+test=workload,$(OWN_DIR)/power/full_nets.saif,\
+		$(OWN_BENCH) $(call OWN_GATE_FILES,power),+test=workload,$(OWN_DIR)/power/full_nets.saif,\
 		tb_ulva_tka.dut,$$full_start_ps,$$full_end_ps,2) & \
 	$(OWN_PIN) $(call simulate_activity,$(OWN_DIR)/power/idle.log,tb_ulva_tka,\
-		tb/tb_ulva_tka.sv $(call OWN_GATE_FILES,power),+test=workload,$(OWN_DIR)/power/idle_nets.saif,\
+		$(OWN_BENCH) $(call OWN_GATE_FILES,power),+test=workload,$(OWN_DIR)/power/idle_nets.saif,\
 		tb_ulva_tka.dut,$$idle_start_ps,$$idle_end_ps,2) & \
 	wait; } && \
 	$(OWN_PYTHON) scripts/own/power_ratio.py pins --netlist $(OWN_NETLIST) --scope tb_ulva_tka/dut \
