@@ -5,7 +5,9 @@ The plan was read against the requirements alone, by readings that had no
 part in writing it, and each finding below was worked as a concrete case. A
 second reading of the revised plan added D11 and D12, and a third, of the
 floorplan and clocking that moved the KV spine west of the centre, added D13
-to D19. The fix column gives
+to D19. A fourth, of revision 2's ``CTRL.in_order`` (the specification's
+gather scheduler and register sections and the planned change), added D20
+to D23. The fix column gives
 what the design now does, and the last column the bench run, assertion or
 layout run that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench.
@@ -190,4 +192,44 @@ top-level testbench.
      - The list binds the layout's repair only. Synthesis keeps its own
        list and adds 2,122 gates (trial synthesis netlist).
      - synthesis netlist of signoff-10
-
+   * - D20
+     - No planned test could tell whether ``in_order`` does anything. Results
+       are bit-identical by design, and on random lists both modes ran at
+       256 cycles a group with STALLS equal, so a mutant that ignores the
+       bit in the candidate choice passed every planned test. Only the V
+       stream's read order differed (1,077 rows out of rank order in mode 0
+       against 0 in mode 1, in the review's unit model).
+     - moderate
+     - The RTL patch asserts in the gather scheduler that every head read
+       with the bit held throughout takes its K keys and V rows in rank
+       order, and the in-order workload run fails when CONFLICTS, STALLS and
+       the group cycles all equal those of mode 0. A mutant that ignores the
+       bit was seen failing both.
+     - bench runs ``in_order_workload`` and ``in_order_toggle``, the mutant
+       runs of revision 2's sign-off
+   * - D21
+     - The planned gate on each stream's candidate select sat in series on
+       the late take path (V's take is K's exclude), which revision 1
+       already treats as its late signal, and no timing run was named.
+     - moderate
+     - The mode selects on the early side:
+       ``allowed = (in_order ? first_bank : cand_valid) & ~exclude``, the
+       same function because ``first_bank`` lies within ``cand_valid``.
+     - slack at SS and FF of revision 2's sign-off
+   * - D22
+     - The plan gave revision 2 no sign-off of its own, no equivalence run of
+       the changed netlist and no scan shift run over the lengthened chain.
+     - moderate
+     - Revision 2 has its own sign-off configuration with the locked limits,
+       a frozen table on release 1.1's routed layout and its own targets;
+       ``make signoff`` runs it with the equivalence proof and the own
+       checks.
+     - revision 2's sign-off run, ``make eco1-equivalence``, own scan check
+   * - D23
+     - The plan said that throughput with conflicts falls, with no figure
+       and no limit, while the specification allows at most 280 cycles a
+       group with conflicts.
+     - minor
+     - The bench prints ``in_order_group_cycles`` and fails above 280; the
+       specification states the measured figure and the worst case.
+     - bench run ``in_order_workload``

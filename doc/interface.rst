@@ -2,7 +2,9 @@ Ulva-TKA interface
 ==================
 
 This document says what you see at the ports and registers of ``ulva_tka``.
-The arithmetic behind the results is in the Ulva-TKA specification.
+The arithmetic behind the results is in the Ulva-TKA specification. It
+describes revision 2, which release 1.2 carries. Section Revisions lists
+what differs from revision 1 (releases 1.0 and 1.1).
 
 Ports
 -----
@@ -180,7 +182,7 @@ low. Addresses are byte addresses of 32-bit words.
    * - 0x000
      - ``ID``
      - RO
-     - 0x544B4101
+     - 0x544B4102; the low byte is the revision
    * - 0x004
      - ``STATUS``
      - RO
@@ -209,6 +211,10 @@ low. Addresses are byte addresses of 32-bit words.
      - ``STALLS``
      - RO
      - cycles in which QK or PV was ready for a row and none was offered (see below)
+   * - 0x020
+     - ``CTRL``
+     - RW
+     - bit 0 ``in_order``: the K and V streams read their keys strictly in rank order; bits 31:1 read 0 and ignore writes
 
 All registers reset to 0 except ``ID``. An ``EVENTS`` bit is set by its event
 and cleared by writing 1 to it. The clear takes effect before its access
@@ -221,6 +227,28 @@ which QK or PV cannot take a row, such as under result back-pressure, are not
 counted. ``CONFLICTS`` counts the cycles in which both streams wanted the same
 bank.
 
+``CTRL`` is cleared by the core reset (``rst_n``) and kept through an APB
+reset alone. With ``in_order`` clear, each stream takes the lowest-ranked
+unread key of its head that lies in a free bank, as described in the
+specification's section Full precision. With ``in_order`` set, each stream
+takes only the lowest-ranked unread key of its head, and waits while that
+key's bank is taken by the other stream. Results are the same bit for bit
+either way, because every sum is exact. The bit changes only the order of
+the bank reads, the ``CONFLICTS`` and ``STALLS`` counts and the throughput.
+The bench measured 256 cycles a group on its conflict workload in both
+modes (``in_order_group_cycles``), with ``CONFLICTS`` at 512 against 406,
+and 256.05 cycles a group on the slowest rank mix that it found
+(``in_order_worst``). The specification's section Full precision gives the
+cases.
+
+You can write ``CTRL`` at any time, with traffic running. The core serves
+the access in one ``clk`` cycle, and the bit takes its new value at the edge
+that ends that cycle, so every read that the gather scheduler chooses from
+the next cycle on follows it. The APB access ends several ``pclk`` cycles
+later. A head that is read partly in each order still gives the same
+results, because each stream keeps its own set of unread keys and every row
+carries its key's position.
+
 Register accesses work at any ratio of the ``clk`` and ``pclk`` frequencies,
 including a ``clk`` slower than ``pclk``. The reset lengths and delays under
 Resets assume the nominal clocks.
@@ -229,6 +257,29 @@ An access ends with ``apb_pslverr`` high, and has no effect, when the address
 is not in the table or not word aligned, when it writes a read-only
 register, or when the core is in reset. A read that ends in an error returns
 0.
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Releases
+     - Registers
+   * - 1
+     - 0x544B4101
+     - 1.0, 1.1
+     - 0x000 to 0x01C; an access to 0x020 ends with ``apb_pslverr``
+   * - 2
+     - 0x544B4102
+     - 1.2
+     - adds ``CTRL`` at 0x020; every other address behaves as in revision 1
+
+The ports, the streams, the reset behaviour and the results are the same in
+both revisions. Software that never writes ``CTRL`` sees no difference
+except the value of ``ID``.
 
 Resets
 ------

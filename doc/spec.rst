@@ -287,6 +287,28 @@ group (K) and 256.02 (V) with the consumers in the worst phase, so four rows
 are kept. All sums are exact, so the order of keys within a head never
 changes a result.
 
+In revision 2 the ``in_order`` bit of ``CTRL`` takes the reordering out.
+Each candidate unit then allows only its lowest-ranked candidate, so a
+stream whose next key lies in a bank that the other stream takes in that
+cycle waits instead of taking a lower-ranked key. The mode selects on the
+early side of the choice (the registered candidates), so the late exclude
+from the other stream keeps the depth it has in revision 1. A stream never
+waits long. A K part 1 read holds its bank for one cycle and cannot follow
+another, so V waits at most one cycle, and V issues at most while its
+four-row credit allows, so K waits at most five cycles in a row. The bit may
+change in the middle of a head. It only restricts which of the current
+candidates may be taken in a cycle, so every key of the head is still read
+exactly once and the remaining reads simply follow the new rule. The bench
+measured the mode at 256 cycles a group on its conflict workload
+(``in_order_group_cycles``), and the one-bank case cannot differ, because
+every key of a head lies in one bank. Regular rank orders, such as ranks
+alternating between two banks or taken in pairs per bank, also ran at 256.
+The slowest case found mixes four rank orders over two banks from head to
+head (bench run ``in_order_worst``). It ran at 256.05 cycles a group, one
+cycle lost at a group boundary where the new group's first K key and a V
+half start in one bank, against 256.00 with reordering. Both runs fail above
+the limit of 280.
+
 A read chosen in cycle t drives the bank in t + 1, its data is captured at
 the end of t + 2 and the row is in the queue in t + 3. The gather scheduler
 frees a list buffer when the last V read of the group's head 3 is chosen, and
@@ -633,10 +655,62 @@ out.
        budget is spent on the pins and not on a path across the die. It
        starts above the row of the unit clock gates.
 
-QK, the gather scheduler and control are not fenced. QK fills the west strip
-and the south-west below the spine and takes what room is left, the gather
+QK, the gather scheduler and control are not fenced. The gather
 scheduler's multiplexers sit in the channel and its list buffers between
-the spine and the estimator, and control sits beside its pins. The sorter's
+the spine and the estimator, and control sits beside its pins. QK's cells
+stand in four areas, each beside what it exchanges data with, in pipeline
+order. The row registers and the key slice take the 256-bit K row from the
+gather scheduler's K multiplexers, so they sit at the foot of the channel,
+and the query slice sits beside the query RAMs in the west strip. The dot
+product's multipliers join the two slices and spread from the channel into
+the south-west, where the product tree, the accumulator, the score rounding
+and the score store (720 registers) follow them below the spine. The
+sixteen dividers and the two weight banks stand east of the sorter fence,
+directly above the PV lanes that the banks feed. The two exponentials read
+the score store and feed the dividers. Each is a seven-stage pipeline, so
+the placer stretches it over the free room between its source and its
+load. From the remainder stage on, ``u_exp0`` runs up the channel and
+``u_exp1`` fills the gap north of the sorter, between the east bank column
+and the estimator fence. No port or macro holds those stages there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of QK
+     - Channel
+     - South-west
+     - East of the sorter
+     - North of the sorter
+   * - row, half-row and key slice registers
+     - 1,134
+     - 511
+     - 0
+     - 0
+   * - dot product (multipliers, tree, accumulator)
+     - 2,204
+     - 2,434
+     - 0
+     - 0
+   * - score rounding and score store
+     - 0
+     - 2,425
+     - 0
+     - 0
+   * - ``u_exp0``, ``u_exp1``
+     - 3,418
+     - 2,133
+     - 0
+     - 3,298
+   * - dividers and weight banks
+     - 0
+     - 101
+     - 7,597
+     - 96
+
+The table counts cells of the placed layout of run ``signoff-10``'s inputs
+(a rebuild of commit a151c50), each combinational cell in the part that all
+its loads belong to. The query slice (127 registers) is in the west strip.
+The sorter's
 cells get one site of padding on each side in every stage that legalizes
 cells. Abutted, two of its cells can put two VIA12 cuts of one net within
 the spacing of one M2 track, and the router then reaches the far bar of the
