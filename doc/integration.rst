@@ -7,10 +7,45 @@ as a hard macro and connect three streams, an APB port, two clocks, two
 resets, the scan ports and the supplies. The views and figures in this guide
 come from run signoff-10, a rebuild of release 1.1's layout from a clean
 checkout of commit a151c50, in which the sign-off command gave SIGNOFF PASS
-and one of the project's own checks (the sorter wirelength) failed. Release
+and one of the project's own checks (the sorter wirelength) failed. Run
+signoff-11 repeated them to the digit. Revision 2 (release 1.2) is
+described in the next section. Release
 1.0 (commit acaff7c) had the KV spine at the centre of the die, and its views
 are not those described here. The figures that a later layout can change are collected under
 `Figures for integration`_, each with the run that produced it.
+
+Revision 2
+----------
+
+Release 1.2 carries revision 2 of the design (the Ulva-TKA interface,
+section Revisions). It was made as an ECO on release 1.1's routed layout:
+76 cells were added, 28 removed and 15 swapped to a faster threshold
+voltage in their place, no cell moved, and 213 nets were routed again. The
+outline, the pins, the power grid and the clock tree's cells and places are
+release 1.1's. ``make handoff`` writes revision 2's views to
+``build/eco1/handoff/`` beside release 1.1's in ``build/flow/handoff/``.
+
+If you integrated release 1.1, you must take again:
+
+- The register map. ``ID`` reads 0x544B4102, and ``CTRL`` at 0x020 is a
+  register, where revision 1 ended every access to 0x020 with
+  ``apb_pslverr``. Software that never writes ``CTRL`` sees no other
+  difference.
+- The timing views and constraints. The three Liberty models have the same
+  842 pins and the same arcs, but their tables changed with the layout (the
+  block's area grew by 5.0 um2, and the worst setup slack in the SS session
+  fell from 21.6 to 21.3 ps). In the SDC files every port delay moved, by at
+  most 0.4 ps at SS, 2.9 ps at TT and 1.0 ps at FF, because the mean clock
+  arrival at the port registers moved.
+- The netlist, the parasitics and the GDS, which hold the new cells.
+- The scan description. The new register is in chain 14, between
+  ``u_control.u_window.sketch_loads[2]`` and ``sketch_loads[1]``, so
+  chain 14 now holds 1,127 flops and inverts its data like the odd chains.
+
+The abstract (``ulva_tka.lef``) is byte for byte the same as release 1.1's,
+so the floorplan, the pins, the blockages and the supply connections of the
+chip need no change. The hand-off sessions of revision 2 read hold at FF of
++2.6 ps and +8.7 ps at TT without the port drive, as release 1.1's did.
 
 Hand-off views
 --------------
@@ -432,11 +467,12 @@ specified macro powers.
      - from signoff-10
    * - Scan chain lengths
      - 82 flops in chain 0, 1,126 in chains 1, 2, 4, 6, 8, 10, 12 and 14,
-       and 1,127 in chains 3, 5, 7, 9, 11, 13 and 15
-     - signoff-10, own check
+       and 1,127 in chains 3, 5, 7, 9, 11, 13 and 15 (revision 2: chain 14
+       holds 1,127)
+     - signoff-10 and signoff-11, own check
    * - Chains that invert their data
-     - 3, 5, 7, 9, 11, 13 and 15
-     - signoff-10, own check
+     - 3, 5, 7, 9, 11, 13 and 15 (revision 2: and 14)
+     - signoff-10 and signoff-11, own check
    * - Cycles per group, workload with bank conflicts
      - 256
      - signoff-10, testbench ``workload``

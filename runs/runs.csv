@@ -38,3 +38,7 @@ so-t2,2026-12-23,a4eaade + working tree,sign-off --only clocks slack electrical,
 signoff-9,2026-12-23,4aaac55,sign-off,0.0143,0.0,0.0045,,0,13501,83491,make signoff from a clean clone: FAIL on clocks only (port skew 83.6 ps at SS: u_pv.side[53] behind a drive-1 gate); clock network 13.95 mW at TT; own wirelength 8 nets
 signoff-10,2026-12-23,a151c50,sign-off,0.0136,0.0,0.0025,,0,13514,83511,make signoff from a clean clone with --record: SIGNOFF PASS (28 passed); own wirelength fails on 6 nets (worst 2.09; pending); hand-off hold at FF +2.6 ps without drive; IR 11.6 mV; 6984 hold buffers
 release-3,2026-12-24,a151c50,sign-off --release,0.0136,0.0,0.0025,,0,13514,83511,signoff-10's layout under the release bars: SIGNOFF PASS (29 passed; record 25 of 25); the own wirelength item stays pending
+eco1-1,2026-12-24,66d5aa9,functional ECO,0.0130,0.0,0.0033,,0,13519,83559,revision 2 on release 1.1's routed layout (ECO stage figures at SS and FF): 76 cells added; 28 removed; 15 swapped to SLVT; 0 moved; 213 nets routed again; 0 routing violations; trials at -389 and -103 ps recorded in runs/eco1-1.rst
+signoff-11,2026-12-24,66d5aa9,sign-off,0.0136,0.0,0.0025,,0,13514,83511,make signoff from a clean clone with --record: release 1.1 rebuilt; SIGNOFF PASS (27 passed; lock N/A outside the project); figures equal to signoff-10; own wirelength 6 nets (pending)
+signoff-11 rev2,2026-12-24,66d5aa9,sign-off,0.0136,0.0,0.0025,,0,13519,83559,same run; signoff/ulva_tka_eco1.toml: SIGNOFF FAIL on goals only (nets_rerouted 219 against 213; pending); frozen and equiv and rtl and slack passed; own checks 5 of 6 (wirelength 6 nets); eco1-equivalence proved
+release-4,2026-12-24,66d5aa9,sign-off --release,0.0136,0.0,0.0025,,0,13514,83511,signoff-11's release 1.1 layout under the release bars: SIGNOFF PASS (28 passed; record 25 of 25)
