@@ -42,3 +42,4 @@ eco1-1,2026-12-24,66d5aa9,functional ECO,0.0130,0.0,0.0033,,0,13519,83559,revisi
 signoff-11,2026-12-24,66d5aa9,sign-off,0.0136,0.0,0.0025,,0,13514,83511,make signoff from a clean clone with --record: release 1.1 rebuilt; SIGNOFF PASS (27 passed; lock N/A outside the project); figures equal to signoff-10; own wirelength 6 nets (pending)
 signoff-11 rev2,2026-12-24,66d5aa9,sign-off,0.0136,0.0,0.0025,,0,13519,83559,same run; signoff/ulva_tka_eco1.toml: SIGNOFF FAIL on goals only (nets_rerouted 219 against 213; pending); frozen and equiv and rtl and slack passed; own checks 5 of 6 (wirelength 6 nets); eco1-equivalence proved
 release-4,2026-12-24,66d5aa9,sign-off --release,0.0136,0.0,0.0025,,0,13514,83511,signoff-11's release 1.1 layout under the release bars: SIGNOFF PASS (28 passed; record 25 of 25)
+release-5,2026-12-24,66d5aa9,sign-off --release,,,,,,,,revision 2 under the release bars: not ended when the release commit was made; frozen and equiv and rtl and lvs and slack and crossings and bench and coverage passed; goals must fail on the pending rerouted-net item

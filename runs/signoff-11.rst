@@ -5,7 +5,7 @@ signoff-11: release 1.1 and revision 2 from a clean clone
 commit 66d5aa9, with an empty home folder, then ``make handoff``. The make
 run rebuilt release 1.1's layout from the frozen sources and revision 2's
 on top of it, and ran both sign-off configurations, the own checks on both
-layouts and both equivalence proofs, in 2 hours 40 minutes with the two
+layouts and both equivalence proofs, in 2 hours 45 minutes with the two
 sign-off runs and a CI run sharing the machine. The record option wrote 27
 figures of revision 2 to ``runs/signoff.csv`` and rewrote release 1.1's 23
 unchanged.

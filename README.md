@@ -35,7 +35,7 @@ testbench are frozen as released; revision 2's changes are patches in
 |---|---|---|
 | 1.0 | acaff7c | First layout through the whole sign-off (SIGNOFF PASS, run `release-2`). The sorter wirelength was pending with 39 nets above 1.3. |
 | 1.1 | ad01d4f (its layout inputs are those of a151c50, built in run `signoff-10`) | The KV spine moved 28 um from the west edge, with fences for the sorter, the estimator and PV, so that no macro separates sorter pins; sorter padding and same-row pairs; a hold ECO on the routed layout against ideal input edges; every macro supply pin joined; a workload IR report in the flow; BUFx6f clock roots and sized result port clocking. |
-| 1.2 | @@RELCOMMIT@@ (its inputs are those of 66d5aa9, built in run `signoff-11`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 15 swapped to SLVT, none moved; the ECO routed 213 nets again and the router moved 6 more. Release 1.1's layout and figures are unchanged. |
+| 1.2 | the commit "Release 1.2" (its inputs are those of 66d5aa9, built in run `signoff-11`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 15 swapped to SLVT, none moved; the ECO routed 213 nets again and the router moved 6 more. Release 1.1's layout and figures are unchanged. |
 
 Each release builds from a clean checkout of its commit with `make signoff`
 and `make handoff`. Release 1.0 was rebuilt that way from acaff7c (run
@@ -138,10 +138,14 @@ Open:
 - The sign-off command's equivalence check leaves 40 compare points (the
   estimator's score registers) to random cycles. The project's own proof of
   the final netlist (`make equivalence-final`) proved them in signoff-10.
-- Under the release bars (`signoff run --release`, run `release-3`,
-  `runs/release-3.rst`) the sign-off command also gave SIGNOFF PASS on
-  signoff-10's layout (29 passed, its record check 25 of 25), since it does
-  not judge the project's own checks.
+- Under the release bars (`signoff run --release`, `runs/release-4.rst`)
+  the sign-off command gave SIGNOFF PASS on release 1.1's layout of
+  signoff-11 (28 passed, its record check 25 of 25), since it does not judge
+  the project's own checks. On revision 2 (release-5) it gave
+  no verdict yet: the run had not ended when this commit was made. Every
+  check that it had reached passed (frozen, equiv, rtl, lvs, slack,
+  crossings, bench, coverage), and its goals check will fail on the pending
+  rerouted-net item, so revision 2 cannot pass the release bars.
 
 ## Building and testing
 
