@@ -18,7 +18,7 @@ corner. The sorter, the estimator and PV stand in fenced regions east of the
 spine. `doc/placement_units.png` shows where each unit's cells are placed,
 with a legend and the fences (`make placement-picture`).
 
-**Status: release 1.2, not signed off.** Release 1.2 is revision 2 of the
+**Status: release 1.2, not signed off.** Release 1.2 is commit de63e9a and revision 2 of the
 design, an ECO on release 1.1's routed layout that adds `CTRL.in_order`
 (doc/interface.rst, section Registers). Run `signoff-11`, a `make signoff`
 from a clean clone of commit 66d5aa9, rebuilt release 1.1's layout
@@ -35,7 +35,7 @@ testbench are frozen as released; revision 2's changes are patches in
 |---|---|---|
 | 1.0 | acaff7c | First layout through the whole sign-off (SIGNOFF PASS, run `release-2`). The sorter wirelength was pending with 39 nets above 1.3. |
 | 1.1 | ad01d4f (its layout inputs are those of a151c50, built in run `signoff-10`) | The KV spine moved 28 um from the west edge, with fences for the sorter, the estimator and PV, so that no macro separates sorter pins; sorter padding and same-row pairs; a hold ECO on the routed layout against ideal input edges; every macro supply pin joined; a workload IR report in the flow; BUFx6f clock roots and sized result port clocking. |
-| 1.2 | the commit "Release 1.2" (its inputs are those of 66d5aa9, built in run `signoff-11`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 15 swapped to SLVT, none moved; the ECO routed 213 nets again and the router moved 6 more. Release 1.1's layout and figures are unchanged. |
+| 1.2 | de63e9a (its inputs are those of 66d5aa9, built in run `signoff-11`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 15 swapped to SLVT, none moved; the ECO routed 213 nets again and the router moved 6 more. Release 1.1's layout and figures are unchanged. |
 
 Each release builds from a clean checkout of its commit with `make signoff`
 and `make handoff`. Release 1.0 was rebuilt that way from acaff7c (run
