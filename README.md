@@ -20,7 +20,7 @@ with a legend and the fences (`make placement-picture`).
 
 **Status: release 1.2, not signed off.** Release 1.2 is commit de63e9a and revision 2 of the
 design, an ECO on release 1.1's routed layout that adds `CTRL.in_order`
-(doc/interface.rst, section Registers). Run `signoff-11`, a `make signoff`
+(the Ulva-TKA interface, section Registers). Run `signoff-11`, a `make signoff`
 from a clean clone of commit 66d5aa9, rebuilt release 1.1's layout
 from the frozen sources and revision 2's on top of it, and ran both
 sign-off configurations: SIGNOFF PASS for release 1.1 (27 passed), and SIGNOFF FAIL for revision 2 on one item only, its own goal on rerouted nets (219 against the planned 213, now pending), with its 27 other checks passed. The sorter wirelength check fails on
