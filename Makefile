@@ -378,6 +378,16 @@ eco1-equivalence: $(ECO_DIR)/final.def
 eco1-handoff: $(ECO_DIR)/final.gds
 	$(MAKE) --no-print-directory handoff $(ECO_AS_BUILD)
 
+# The ECO stage's checks on its route, seen failing on a damaged copy of
+# revision 2's routed layout
+.PHONY: eco1-probe
+eco1-probe: $(ECO_DIR)/eco.def
+	rm -rf $(ECO_DIR)/probe
+	mkdir -p $(ECO_DIR)/probe
+	LEF_FILES="$(HANDOFF_LEFS)" PROBE_DEF=$< PROBE_DIR=$(ECO_DIR)/probe ULVA_HOME=$(CURDIR) \
+		$(call report_layout,$(ECO_DIR)/probe/probe.log,scripts/probe_wire_shapes.tcl) || { tail -20 $(ECO_DIR)/probe/probe.log; exit 1; }
+	grep "^probe:" $(ECO_DIR)/probe/probe.log
+
 clean:
 	rm -rf $(BUILD_DIR)
 

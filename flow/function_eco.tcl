@@ -59,9 +59,8 @@ foreach inst [$block getInsts] {
 read_spef $::env(ULVA_ECO_START_SPEF)
 lassign [report_slacks "start"] hold_start setup_start
 
-# Start the incremental route before any edit, with the fill out of the way
+# Take the fill out of the way of the new cells
 remove_fillers
-global_route -start_incremental
 
 # Create the new nets, then move the loads of each patch point to its new
 # net. The old net keeps its driver, which the patch may still read.
@@ -280,24 +279,28 @@ global_connect
 
 # Legalize the new cells alone. The fill is out everywhere and goes back
 # after routing, and every start cell is locked in its place.
-set statuses [dict create]
-foreach inst [$block getInsts] {
-    if {$inst in $new_insts} {
-        continue
+proc legalize_new_cells {new_insts} {
+    set block [ord::get_db_block]
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+        if {$inst in $new_insts} {
+            continue
+        }
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $statuses $name]} {
+            $inst setPlacementStatus [dict get $statuses $name]
+        }
     }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $statuses $name]} {
-        $inst setPlacementStatus [dict get $statuses $name]
-    }
-}
-check_placement -verbose
+legalize_new_cells $new_insts
 
 # Clock each new register from the leaf net of the nearest core-clock
 # register of the control unit whose scan output feeds the next scan input
@@ -359,17 +362,88 @@ foreach inst $new_registers {
 }
 write_db $results/5_5_2_placed.odb
 
-# Route the touched nets again, globally and then in detail
-global_route -end_incremental
+# Route the touched nets again, globally and then in detail. Every other
+# signal net is marked special while the routers run, so that they take its
+# wires as fixed and route the touched nets around them. Left as ordinary
+# nets, the detailed router moved the wires of six neighbouring nets to make
+# way (run signoff-11). Each held net's shapes are noted before the route and
+# compared after it, and the stage stops if any differ.
+source $::env(ULVA_HOME)/flow/wire_shapes.tcl
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        error "ECO: net [$net getName] has pins to join and no wire, but the patch did not touch it"
+    }
+    lappend held $net
+}
+set held_shapes [net_shapes $held]
+foreach net $held {
+    $net setSpecial
+}
+puts "ECO [llength $held] nets held as special, [dict size $touched] to route"
+
+# A new cell may stand where held wires leave one of its pins no way in,
+# which the detailed router finds before it routes anything (DRT-0073). Put
+# a placement blockage over each such cell, legalize the new cells again and
+# route anew, until every pin has a way in. A start cell without one stops
+# the stage.
 set drc_report $reports/5_5_function_eco_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+set blockages {}
+for {set round 1} {1} {incr round} {
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route
+    file delete $drc_report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set shut {}
+    foreach {- name pin} [regexp -all -inline {No access point for (\S+)/(\S+) \(} $log] {
+        set inst [find_object Inst $name]
+        if {$inst ni $new_insts} {
+            error "ECO: start cell $name has no access to pin $pin"
+        }
+        if {$inst ni $shut} {
+            lappend shut $inst
+        }
+    }
+    if {$shut eq {}} {
+        error "ECO: the detailed route failed: $message"
+    }
+    if {$round > 10} {
+        error "ECO: new cells still without pin access after 10 rounds: [lmap inst $shut {$inst getName}]"
+    }
+    foreach inst $shut {
+        set box [$inst getBBox]
+        lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        puts "ECO round $round: [$inst getName] has a pin without access, and moves"
+    }
+    legalize_new_cells $new_insts
+}
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+foreach net $held {
+    $net clearSpecial
+}
+set changed [changed_nets $held_shapes]
+puts "ECO [llength $changed] held nets changed their wires"
 
 if {![file exists $drc_report]} {
     error "ECO: the router wrote no violation report"
@@ -378,6 +452,19 @@ set report_file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type} [read $report_file]]
 close $report_file
 puts "ECO $violations routing violations"
+# Check the wiring again with the held nets ordinary once more
+set check_report $reports/5_5_function_eco_check.rpt
+file delete $check_report
+detailed_route -check_only -output_drc $check_report -verbose 1
+if {![file exists $check_report]} {
+    error "ECO: the routing check wrote no report"
+}
+set report_file [open $check_report]
+set checked [regexp -all -line {^\s*violation type} [read $report_file]]
+close $report_file
+set faults [check_wiring]
+puts "ECO routing check: $checked violations, $faults wiring faults"
+incr violations [expr {$checked + $faults}]
 write_db $results/5_5_3_routed.odb
 
 # Put the fillers back
@@ -392,8 +479,10 @@ lassign [report_slacks "routed, ideal inputs"] hold_routed setup_routed
 # Repair setup on the paths that the patch lengthened. Each combinational
 # cell on a path that misses the margin takes the fastest threshold voltage
 # of its kind, which keeps its footprint, pins and wires, so nothing moves
-# and nothing is routed again.
-set setup_margin 2.0
+# and nothing is routed again. The margin of 10 ps keeps most of the start's
+# 16.6 ps and leaves room for the sign-off's own extraction, which read the
+# first revision 2 layout 0.9 ps apart from this stage (run signoff-11).
+set setup_margin 10.0
 set swapped [dict create]
 for {set round 0} {$round < 10} {incr round} {
     if {[worst_slack -max -corner WC] >= $setup_margin} {
@@ -477,6 +566,7 @@ puts $summary "cells removed $removed"
 puts $summary "cells resized $resized"
 puts $summary "cells moved $moved"
 puts $summary "nets routed again [dict size $touched]"
+puts $summary "held nets whose wires changed [llength $changed]"
 puts $summary "routing violations $violations"
 puts $summary "pins over their slew or capacitance limit $electrical"
 close $summary
@@ -493,6 +583,9 @@ if {$hold_after < 0 || $setup_after < 0} {
 }
 if {$moved > 0} {
     error "ECO: $moved start cells moved"
+}
+if {[llength $changed] > 0} {
+    error "ECO: [llength $changed] held nets changed their wires: [lrange $changed 0 9]"
 }
 
 write_db $results/5_route.odb
