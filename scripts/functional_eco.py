@@ -5,6 +5,7 @@ import argparse
 import time
 import gzip
 import json
+import os
 import random
 import re
 import sys
@@ -1045,4 +1046,12 @@ def tie_net(net):
 
 
 if __name__ == "__main__":
+    # The search walks sets of net names, whose order follows Python's
+    # string hashing, which is seeded anew in each process unless
+    # PYTHONHASHSEED is set. Three runs on the same inputs gave three
+    # different patches, so the script runs itself again with the seed fixed,
+    # and the patch repeats exactly.
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        os.environ["PYTHONHASHSEED"] = "0"
+        os.execv(sys.executable, [sys.executable, "-B", *sys.argv])
     main()
