@@ -378,6 +378,11 @@ eco1-equivalence: $(ECO_DIR)/final.def
 eco1-handoff: $(ECO_DIR)/final.gds
 	$(MAKE) --no-print-directory handoff $(ECO_AS_BUILD)
 
+# Revision 2's hand-off views against release 1.1's
+.PHONY: handoff-compare
+handoff-compare:
+	python3 -B scripts/compare_handoff.py $(BUILD_DIR) $(ECO_DIR)
+
 # The ECO stage's checks on its route, seen failing on a damaged copy of
 # revision 2's routed layout
 .PHONY: eco1-probe
