@@ -114,7 +114,10 @@ The threshold-voltage swap keeps each cell's footprint, pins and wires, so
 nothing moves and nothing is routed again. In the clean-clone run
 ``signoff-11`` the stage read -7.6 ps after routing and +13.0 ps after the
 swap, with hold at +3.3 ps, and the sign-off then gave +13.6 ps of setup at
-SS (release 1.1's sorter path) and +2.5 ps of hold at FF.
+SS and +2.5 ps of hold at FF. (This record first called the worst setup
+path a sorter path. The sign-off's report names the input path from
+``win_data[255]`` to ``u_control.u_window.u_skid.pin_data[255]``, the same
+as release 1.1's.)
 
 The sign-off's frozen check passed, with the new register and the 28
 removed gates excepted. Its own goal on rerouted nets failed: 219 nets
@@ -122,7 +125,8 @@ differ from release 1.1's wiring, against the 213 that the script routed
 again, because the detailed router moved six neighbouring nets. The goal
 stays at the planned 213 and the item is pending. A later ECO would count
 the nets whose wires changed after the route, rather than those it sent to
-the router, before it sets the plan.
+the router, before it sets the plan. ``runs/eco1-2.rst`` holds the route
+that keeps every other net's wires and meets the plan.
 
 Release 1.1's clock skew, read only
 -----------------------------------

@@ -72,6 +72,9 @@ script destroyed and routed again the 213 nets whose pins it changed, and
 the sign-off found 219 nets whose wires differ from release 1.1's: the
 detailed router moved six neighbouring nets while it routed the others. The
 goal was set from the plan before the run and stays at 213; the item stands
-in ``signoff/pending``. The critical path of revision 2 is release 1.1's, in
-the sorter, and the paths through the patch keep 13.0 ps at SS after 15
-cells on them were swapped to SLVT (``runs/eco1-1.rst``).
+in ``signoff/pending``. The worst setup path at SS of revision 2 is release
+1.1's, the input path from ``win_data[255]`` to
+``u_control.u_window.u_skid.pin_data[255]`` (this record first placed it in
+the sorter, which the sign-off's report does not bear out), and the paths
+through the patch keep 13.0 ps at SS in the ECO stage after 15 cells on
+them were swapped to SLVT (``runs/eco1-1.rst``).
