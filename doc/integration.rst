@@ -8,7 +8,7 @@ resets, the scan ports and the supplies. The views and figures in this guide
 come from run signoff-10, a rebuild of release 1.1's layout from a clean
 checkout of commit a151c50, in which the sign-off command gave SIGNOFF PASS
 and one of the project's own checks (the sorter wirelength) failed. Run
-signoff-11 repeated them to the digit. Revision 2 (release 1.2) is
+signoff-11 and signoff-12 repeated them to the digit. Revision 2 (release 1.2) is
 described in the next section. Release
 1.0 (commit acaff7c) had the KV spine at the centre of the die, and its views
 are not those described here. The figures that a later layout can change are collected under
@@ -19,10 +19,12 @@ Revision 2
 
 Release 1.2 carries revision 2 of the design (the Ulva-TKA interface,
 section Revisions). It was made as an ECO on release 1.1's routed layout:
-76 cells were added, 28 removed and 15 swapped to a faster threshold
-voltage in their place, no cell moved, and 213 nets were routed again. The
+76 cells were added, 28 removed and 36 swapped to a faster threshold
+voltage in their place, no cell moved, and only the 213 nets that the patch
+touches were routed again; every other net keeps release 1.1's wires. The
 outline, the pins, the power grid and the clock tree's cells and places are
-release 1.1's. ``make handoff`` writes revision 2's views to
+release 1.1's. The figures of this section come from run signoff-12
+(``make handoff-compare`` on its views). ``make handoff`` writes revision 2's views to
 ``build/eco1/handoff/`` beside release 1.1's in ``build/flow/handoff/``.
 
 If you integrated release 1.1, you must take again:
@@ -32,11 +34,11 @@ If you integrated release 1.1, you must take again:
   ``apb_pslverr``. Software that never writes ``CTRL`` sees no other
   difference.
 - The timing views and constraints. The three Liberty models have the same
-  842 pins and the same arcs, but their tables changed with the layout (the
-  block's area grew by 5.0 um2, and the worst setup slack in the SS session
-  fell from 21.6 to 21.3 ps). In the SDC files every port delay moved, by at
-  most 0.4 ps at SS, 2.9 ps at TT and 1.0 ps at FF, because the mean clock
-  arrival at the port registers moved.
+  842 pins and the same 1,678 arcs, but their tables changed with the layout
+  (the block's area grew by 5.0 um2, and the worst setup slack in the SS
+  session rose from 21.6 to 21.8 ps). In the SDC files 1,668 of the 1,670
+  port delays moved, by at most 1.2 ps at SS, 1.5 ps at TT and 2.6 ps at FF,
+  because the mean clock arrival at the port registers moved.
 - The netlist, the parasitics and the GDS, which hold the new cells.
 - The scan description. The new register is in chain 14, between
   ``u_control.u_window.sketch_loads[2]`` and ``sketch_loads[1]``, so
@@ -45,7 +47,9 @@ If you integrated release 1.1, you must take again:
 The abstract (``ulva_tka.lef``) is byte for byte the same as release 1.1's,
 so the floorplan, the pins, the blockages and the supply connections of the
 chip need no change. The hand-off sessions of revision 2 read hold at FF of
-+2.6 ps and +8.7 ps at TT without the port drive, as release 1.1's did.
++2.0 ps (release 1.1: +2.6 ps) and +8.7 ps at TT without the port drive, so
+a top that balanced its hold against release 1.1's views has 0.6 ps less at
+FF.
 
 Hand-off views
 --------------
@@ -469,10 +473,10 @@ specified macro powers.
      - 82 flops in chain 0, 1,126 in chains 1, 2, 4, 6, 8, 10, 12 and 14,
        and 1,127 in chains 3, 5, 7, 9, 11, 13 and 15 (revision 2: chain 14
        holds 1,127)
-     - signoff-10 and signoff-11, own check
+     - signoff-10, signoff-11 and signoff-12, own check
    * - Chains that invert their data
      - 3, 5, 7, 9, 11, 13 and 15 (revision 2: and 14)
-     - signoff-10 and signoff-11, own check
+     - signoff-10, signoff-11 and signoff-12, own check
    * - Cycles per group, workload with bank conflicts
      - 256
      - signoff-10, testbench ``workload``

@@ -43,3 +43,8 @@ signoff-11,2026-12-24,66d5aa9,sign-off,0.0136,0.0,0.0025,,0,13514,83511,make sig
 signoff-11 rev2,2026-12-24,66d5aa9,sign-off,0.0136,0.0,0.0025,,0,13519,83559,same run; signoff/ulva_tka_eco1.toml: SIGNOFF FAIL on goals only (nets_rerouted 219 against 213; pending); frozen and equiv and rtl and slack passed; own checks 5 of 6 (wirelength 6 nets); eco1-equivalence proved
 release-4,2026-12-24,66d5aa9,sign-off --release,0.0136,0.0,0.0025,,0,13514,83511,signoff-11's release 1.1 layout under the release bars: SIGNOFF PASS (28 passed; record 25 of 25)
 release-5,2026-12-24,66d5aa9,sign-off --release,,,,,,,,revision 2 under the release bars: not ended when the release commit was made; frozen and equiv and rtl and lvs and slack and crossings and bench and coverage passed; goals must fail on the pending rerouted-net item
+eco1-2,2026-12-24,2db3a36,functional ECO,0.0157,0.0,0.0026,,0,13519,83559,working tree: held-net route; sign-off of that layout passed all but the pending row itself (nets_rerouted 213 of at most 213); runs/eco1-2.rst
+signoff-12,2026-12-24,b01dabd,sign-off,0.0136,0.0,0.0025,,0,13514,83511,make signoff from a clean clone with --record: release 1.1 SIGNOFF PASS (27 passed) with figures of signoff-10; own wirelength 6 nets (pending)
+signoff-12 rev2,2026-12-24,b01dabd,sign-off,0.0141,0.0,0.0026,,0,13519,83559,same run; signoff/ulva_tka_eco1.toml: SIGNOFF PASS (28 passed); goals met (0 moved; 76 added; 213 rerouted); own checks 5 of 6 (wirelength 6 nets); eco1-equivalence proved
+release-6,2026-12-24,b01dabd,sign-off --release,0.0141,0.0,0.0026,,0,13519,83559,revision 2 under the release bars: SIGNOFF PASS (29 passed; record 29 of 29)
+release-7,2026-12-24,b01dabd,sign-off --release,0.0136,0.0,0.0025,,0,13514,83511,release 1.1 under the release bars: SIGNOFF PASS (28 passed; record 25 of 25)

@@ -41,11 +41,11 @@ ulva_tka_eco1,core_area_um2,55057.8
 ulva_tka_eco1,die_area_um2,57112.5
 ulva_tka_eco1,excepted_endpoints,522
 ulva_tka_eco1,exceptions,10
-ulva_tka_eco1,hold_slack_ns,0.002532
+ulva_tka_eco1,hold_slack_ns,0.002552
 ulva_tka_eco1,max_delays_ns,15.9375
 ulva_tka_eco1,period_ns,0.9375
-ulva_tka_eco1,power_mw,102.321
-ulva_tka_eco1,setup_slack_ns,0.013648
+ulva_tka_eco1,power_mw,102.327
+ulva_tka_eco1,setup_slack_ns,0.0141
 ulva_tka_eco1,synth_cells,63812
 ulva_tka_eco1,timed_endpoints,75776
-ulva_tka_eco1,wire_length_um,780834
+ulva_tka_eco1,wire_length_um,780856

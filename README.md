@@ -18,16 +18,21 @@ corner. The sorter, the estimator and PV stand in fenced regions east of the
 spine. `doc/placement_units.png` shows where each unit's cells are placed,
 with a legend and the fences (`make placement-picture`).
 
-**Status: release 1.2, not signed off.** Release 1.2 is commit de63e9a and revision 2 of the
+**Status: release 1.2, not signed off.** Release 1.2 is revision 2 of the
 design, an ECO on release 1.1's routed layout that adds `CTRL.in_order`
-(the Ulva-TKA interface, section Registers). Run `signoff-11`, a `make signoff`
-from a clean clone of commit 66d5aa9, rebuilt release 1.1's layout
-from the frozen sources and revision 2's on top of it, and ran both
-sign-off configurations: SIGNOFF PASS for release 1.1 (27 passed), and SIGNOFF FAIL for revision 2 on one item only, its own goal on rerouted nets (219 against the planned 213, now pending), with its 27 other checks passed. The sorter wirelength check fails on
-6 of 5,435 nets (worst 2.09) in both, so the block is not signed off; the
-item stays in `signoff/pending` (`runs/closure-2.rst`). The RTL and the
-testbench are frozen as released; revision 2's changes are patches in
-`eco/` that `make` applies to copies (`runs/eco1-1.rst`).
+(the Ulva-TKA interface, section Registers); its release commit is named in
+the release table below. Run `signoff-12`, a `make signoff` from a clean
+clone of commit b01dabd, rebuilt release 1.1's layout from the frozen
+sources and revision 2's on top of it, and gave SIGNOFF PASS on both
+sign-off configurations (release 1.1: 27 passed; revision 2: 28 passed,
+with its own ECO goals met: 0 cells moved, 76 added, 213 nets rerouted).
+Under the release bars (`signoff run --release`) revision 2 gave SIGNOFF
+PASS (`release-6`, 29 passed). The sorter wirelength check, one of the
+project's own checks, fails on 6 of 5,435 nets (worst 2.09) in both
+layouts, so the block is not signed off; the item stays in
+`signoff/pending` (`runs/closure-2.rst`). The RTL and the testbench are
+frozen as released; revision 2's changes are patches in `eco/` that `make`
+applies to copies (`runs/eco1-1.rst`, `runs/eco1-2.rst`).
 
 ## Releases
 
@@ -35,32 +40,33 @@ testbench are frozen as released; revision 2's changes are patches in
 |---|---|---|
 | 1.0 | acaff7c | First layout through the whole sign-off (SIGNOFF PASS, run `release-2`). The sorter wirelength was pending with 39 nets above 1.3. |
 | 1.1 | ad01d4f (its layout inputs are those of a151c50, built in run `signoff-10`) | The KV spine moved 28 um from the west edge, with fences for the sorter, the estimator and PV, so that no macro separates sorter pins; sorter padding and same-row pairs; a hold ECO on the routed layout against ideal input edges; every macro supply pin joined; a workload IR report in the flow; BUFx6f clock roots and sized result port clocking. |
-| 1.2 | de63e9a (its inputs are those of 66d5aa9, built in run `signoff-11`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 15 swapped to SLVT, none moved; the ECO routed 213 nets again and the router moved 6 more. Release 1.1's layout and figures are unchanged. |
+| 1.2 | RELEASE_COMMIT (its layout inputs are those of b01dabd, built in run `signoff-12`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 36 swapped to SLVT in place, none moved, and only the 213 nets that the patch touches routed again. Release 1.1's layout and figures are unchanged. An earlier release commit, de63e9a, had a route that moved six more nets and missed the plan (run `signoff-11`). |
 
 Each release builds from a clean checkout of its commit with `make signoff`
 and `make handoff`. Release 1.0 was rebuilt that way from acaff7c (run
 `release-2`), release 1.1's layout from a151c50 (run `signoff-10`), and
-release 1.2's from 66d5aa9 (run `signoff-11`). Each release commit
+release 1.2's from b01dabd (run `signoff-12`). Each release commit
 changes only documents and records over the commit that was run.
 
 ## Targets and results
 
-Figures from run `signoff-11` (commit 66d5aa9): the whole sign-off of
+Figures from run `signoff-12` (commit b01dabd): the whole sign-off of
 both configurations, the project's own checks on both layouts, `make
 handoff` and the bench on the RTL of each revision. Release 1.1's figures
-are those of `signoff-10`, which `signoff-11` repeated to the digit.
+are those of `signoff-10`, which `signoff-11` and `signoff-12` repeated to
+the digit.
 
 | Target | Specification | Release 1.1 | Revision 2 (release 1.2) |
 |---|---|---|---|
-| Core clock, setup at SS, both modes | 0.9375 ns, 28 ps uncertainty, 5% derate | +13.6 ps | +13.6 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +2.5 ps | +2.5 ps |
-| Hold at FF in the hand-off views, no port drive | at least 0 | +2.6 ps at FF, +8.7 ps at TT | +2.6 ps at FF, +8.7 ps at TT |
+| Core clock, setup at SS, both modes | 0.9375 ns, 28 ps uncertainty, 5% derate | +13.6 ps | +14.1 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +2.5 ps | +2.6 ps |
+| Hold at FF in the hand-off views, no port drive | at least 0 | +2.6 ps at FF, +8.7 ps at TT | +2.0 ps at FF, +8.7 ps at TT |
 | Sustained throughput with bank conflicts | at most 280 cycles a group | 256 (bench `workload`) | 256, and 256 with `in_order` set (`in_order_workload`); 256.05 on the slowest rank mix found (`in_order_worst`) |
 | Throughput without conflicts | 256 cycles a group | 256 (bench `conflict_free`) | 256 |
 | Window load | 1,056 cycles | 1,056 (bench `workload`) | 1,056 |
 | Ranking after the last sketch read | at most 14 cycles | 12 at W = 4 (RTL assertion in every run) | 12 |
 | Merge loop | 4 cycles | 4 (RTL assertion in every run) | 4 |
-| Port registers against the mean clock arrival | ASAP7: 5% or 30 ps | within 38.7 ps (46.9 ps allowed) | within 38.7 ps |
+| Port registers against the mean clock arrival | ASAP7: 5% or 30 ps | within 38.7 ps (46.9 ps allowed) | within 38.3 ps |
 | Clock skew at SS, clock slew | slew 60 ps at TT | 116 ps, 26 ps (sign-off); per branch in the specification, section Clock structure | 116 ps, 26 ps |
 | Static IR drop at SS, per rail | 2% (12.6 mV) | 1.84% (11.6 mV), estimate (typical macro views and stated macro powers); the flow's own report: 10.7 mV on VDD, 8.8 mV on VSS | 1.84% (11.6 mV), estimate |
 | SLVT share of cells | at most 28% | 5.0% (own check) | 5.1% |
@@ -69,8 +75,8 @@ are those of `signoff-10`, which `signoff-11` repeated to the digit.
 | Utilization | 46% at the floorplan | 46.0% at the floorplan, 48.9% final | 48.9% |
 | Outline | 1.2:1, die fixed at RTL freeze | die 261.792 x 218.160 um (57,113 um2) | unchanged |
 | Macro area | at least 13,196 um2 | 13,196 um2 | unchanged |
-| Cells | about 50,000, ceiling 100,000 | 64,615 synthesized, 83,511 (6,984 hold buffers) placed with scan, tree, hold buffers, taps | 83,559 placed: 76 added, 28 removed, 15 swapped to SLVT, 0 moved (the patched RTL synthesizes to 63,812, the equivalence reference) |
-| ECO plan (revision 2's own goals) | | | cells moved 0 of at most 0, cells added 76 of at most 76, nets rerouted **219 against at most 213** (pending) |
+| Cells | about 50,000, ceiling 100,000 | 64,615 synthesized, 83,511 (6,984 hold buffers) placed with scan, tree, hold buffers, taps | 83,559 placed: 76 added, 28 removed, 36 swapped to SLVT, 0 moved (the patched RTL synthesizes to 63,812, the equivalence reference) |
+| ECO plan (revision 2's own goals) | | | cells moved 0 of at most 0, cells added 76 of at most 76, nets rerouted 213 of at most 213 |
 | Frozen against release 1.1's routed layout | ports, pins, pin order, outline, clock tree, placement | | passed, with the new register and the 28 removed gates excepted |
 | DRC, LVS, router markers | clean | 0 judged markers in the deck's 119 sampled windows, clean, 0 | the same |
 | Equivalence of the final netlist | | with the RTL (sign-off and own proof) | with the patched RTL and its synthesis (sign-off), own proof (`make eco1-equivalence`) passed |
@@ -78,7 +84,9 @@ are those of `signoff-10`, which `signoff-11` repeated to the digit.
 | Power at SS, workload | | 102.3 mW, 69.4 mW of it the macros (estimate) | 102.3 mW (estimate) |
 
 The thinnest margins are hold at FF (+2.5 ps in the sign-off, after the
-hold ECO's 3 ps target) and setup at SS (+13.6 ps) in both revisions.
+hold ECO's 3 ps target, and +2.0 ps in revision 2's hand-off views) and
+setup at SS (+13.6 and +14.1 ps). Revision 2's worst slew at SS is a new
+gate's input at 285 ps against the 320 ps limit.
 
 ## What is closed and what is open
 
@@ -91,7 +99,8 @@ with `CTRL` and `ID`, the in-order workload, one-bank, toggle, reset and
 worst-case runs), coverage and mutants on both revisions; constraints by
 mode; synthesis, floorplan, power grid, scan, clock tree, routing, the hold
 ECO and GDS; revision 2's functional ECO on release 1.1's routed database
-(`make eco1-gds`), frozen against it, with its final netlist proved equal
+(`make eco1-gds`), frozen against it and within its own plan (0 cells moved,
+76 added, 213 nets rerouted), with its final netlist proved equal
 to the patched RTL; equivalence of the placed and the final netlist with
 the RTL; the floorplan in which no macro separates sorter pins (`make
 sorter-spread`: 0 of 5,258 nets); the macro supply pins, all joined, and the
@@ -104,10 +113,6 @@ both revisions (`make handoff`); the integration notes
 
 Open:
 
-- Revision 2's own goal on rerouted nets: 219 nets changed their wires
-  against the 213 that the ECO plan and script routed again, because the
-  detailed router moved six neighbouring nets (pending). Revision 2 is
-  therefore not signed off by the sign-off command either.
 - Sorter wirelength, net by net: 6 nets above 1.3 (pending), down from 39.
   They are nets of under 1.4 um between cells that the legalizer stacks in
   neighbouring rows, reached through an M3 jog between access points that
@@ -138,14 +143,14 @@ Open:
 - The sign-off command's equivalence check leaves 40 compare points (the
   estimator's score registers) to random cycles. The project's own proof of
   the final netlist (`make equivalence-final`) proved them in signoff-10.
-- Under the release bars (`signoff run --release`, `runs/release-4.rst`)
-  the sign-off command gave SIGNOFF PASS on release 1.1's layout of
-  signoff-11 (28 passed, its record check 25 of 25), since it does not judge
-  the project's own checks. On revision 2 (release-5) it gave
-  no verdict yet: the run had not ended when this commit was made. Every
-  check that it had reached passed (frozen, equiv, rtl, lvs, slack,
-  crossings, bench, coverage), and its goals check will fail on the pending
-  rerouted-net item, so revision 2 cannot pass the release bars.
+- Under the release bars (`signoff run --release`) the sign-off command
+  gave SIGNOFF PASS on revision 2's layout of signoff-12 (`release-6`, 29
+  passed) and SIGNOFF PASS (28 passed) on release 1.1's (`release-7`), since it does not
+  judge the project's own checks (`runs/release-6.rst`).
+- The ECO stage holds every other net's wires fixed while it routes the
+  patch, so a new cell that lands under them must move: one cell moved in
+  each run so far, and the stage stops after ten rounds. The patch is the
+  same in every run since its hash seed was fixed (`runs/eco1-2.rst`).
 
 ## Building and testing
 
@@ -170,7 +175,9 @@ equivalence proof of the final netlist against the RTL
 `eco1-patch` (the patch against release 1.1's routed netlist), `eco1`
 (the patch on the routed database), `eco1-final`, `eco1-gds`,
 `eco1-equivalence` and `eco1-handoff`; `make signoff` and `make handoff`
-run them too. Results go to `build/` (revision 2's to `build/eco1/`).
+run them too. `eco1-probe` shows the ECO stage's route checks failing on a
+damaged copy of its routed layout, and `handoff-compare` compares revision
+2's hand-off views with release 1.1's. Results go to `build/` (revision 2's to `build/eco1/`).
 
 The project needs the `signoff` command, which is the sign-off of record
 (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
