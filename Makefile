@@ -10,12 +10,6 @@ SIGNOFF_OUT ?= build/signoff/ulva_tka
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?=
 
-# Revision 2, an ECO on release 1.1's layout, and its sign-off
-ECO_DIR ?= build/eco1
-ECO_SOURCES := $(ECO_DIR)/src
-ECO_SIGNOFF_OUT ?= build/signoff/ulva_tka_eco1
-ECO_HANDOFF ?= eco1-handoff
-
 SYNTH_DIR := $(BUILD_DIR)/synth
 LAYOUT_DIR := $(BUILD_DIR)/layout
 RESULTS := $(LAYOUT_DIR)/results/asap7/ulva_tka/base
@@ -78,7 +72,7 @@ eco: $(BUILD_DIR)/eco.def
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/layout.png
-handoff: $(HANDOFF_VIEWS) $(ECO_HANDOFF)
+handoff: $(HANDOFF_VIEWS)
 
 # Each stage keeps a hash of its inputs' content and of its commands, so that
 # it is redone when they change and not when they are only touched.
@@ -232,20 +226,14 @@ $(CLOCK_REPORT_DIR)/%.txt: $(BUILD_DIR)/final.def $(SIGNOFF_OUT)/parasitics/%.sp
 		$(call report_layout,$(CLOCK_REPORT_DIR)/$*.log,scripts/clock_report.tcl) || { tail -20 $(CLOCK_REPORT_DIR)/$*.log; exit 1; }
 	cat $@
 
-# Whole sign-off of release 1.1's final layout and of revision 2's, each with
-# the project's own checks and the equivalence proof of its final netlist
-signoff: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+# Whole sign-off of the final layout, with the project's own checks and the
+# equivalence proof of the final netlist
+signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/ulva_tka.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) -D flow=$(BUILD_DIR) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) OWN_DEF=$(BUILD_DIR)/final.def OWN_ROUTED_DEF=$(BUILD_DIR)/final.def \
 		OWN_NETLIST=$(BUILD_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef || status=1;) \
 	$(MAKE) equivalence-final || status=1; \
-	$(SIGNOFF) run signoff/ulva_tka_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
-		-D flow=$(BUILD_DIR) -D eco=$(ECO_DIR) || status=1; \
-	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) OWN_DEF=$(ECO_DIR)/final.def OWN_ROUTED_DEF=$(ECO_DIR)/final.def \
-		OWN_NETLIST=$(ECO_DIR)/final.v OWN_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/TT.spef OWN_DIR=$(ECO_DIR)/own-checks \
-		OWN_RTL="$(sort $(wildcard $(ECO_SOURCES)/rtl/*.v))" OWN_BENCH=$(ECO_SOURCES)/tb/tb_ulva_tka.sv || status=1;) \
-	$(MAKE) eco1-equivalence || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
@@ -289,109 +277,13 @@ SPREAD_DEF ?= $(BUILD_DIR)/placed.def
 sorter-spread: $(SPREAD_DEF)
 	python3 scripts/sorter_spread.py --def $(SPREAD_DEF) $(foreach lef,$(LEFS),--lef $(lef))
 
-# Revision 2: the RTL and bench patches applied to copies, the patched RTL
-# synthesized by the same script, and a functional ECO on release 1.1's
-# routed layout. Release 1.1 itself is built from the frozen sources above.
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_RESULTS := $(ECO_LAYOUT)/results/asap7/ulva_tka/base
-ECO_REPORTS := $(ECO_LAYOUT)/reports/asap7/ulva_tka/base
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT RVT,\
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-ECO_LAYOUT_MAKE = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(ECO_LAYOUT))
-
-.PHONY: eco1-sources eco1-synth eco1-patch eco1 eco1-final eco1-gds eco1-handoff eco1-equivalence
-
-eco1-sources: $(ECO_SOURCES)/done
-eco1-synth: $(ECO_DIR)/synth.v
-eco1-patch: $(ECO_DIR)/patch.tcl
-eco1: $(ECO_DIR)/eco.def
-eco1-final: $(ECO_DIR)/final.def
-eco1-gds: $(ECO_DIR)/final.gds
-
-$(eval $(call input_hash,eco1_sources,$(RTL) tb/tb_ulva_tka.sv $(wildcard tb/macros/*.v) $(ECO_PATCHES)))
-$(eval $(call input_hash,eco1_patch,scripts/functional_eco.py))
-$(eval $(call input_hash,eco1_layout,flow/function_eco.tcl $(ECO_SCRIPTS) $(STAMPS)/layout.command))
-
-# Patched copies of the RTL and the bench
-$(ECO_SOURCES)/done: $(STAMPS)/eco1_sources.hash
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	cd $(ECO_SOURCES) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
-	cd $(ECO_SOURCES) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
-	touch $@
-
-# The patched RTL through the same synthesis script and settings
-$(ECO_DIR)/synth.v: $(ECO_SOURCES)/done FORCE
-	$(MAKE) --no-print-directory $(ECO_DIR)/synth.v BUILD_DIR=$(ECO_DIR) RTL_DIR=$(ECO_SOURCES)/rtl \
-		ECO_DIR=$(ECO_DIR)/unused
-
-# The patch: patch points and rebuilt register inputs, found by simulation
-# and proved by an SMT solver, against release 1.1's routed netlist
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/synth.v $(BUILD_DIR)/eco.def $(STAMPS)/eco1_patch.hash
-	@echo "Finding the functional patch"
-	python3 -B scripts/functional_eco.py --start $(BUILD_DIR)/eco.v --changed $(ECO_DIR)/synth.v \
-		--liberty $(ECO_LIBERTY) --new-register 'u_control\.u_regs\.in_order' \
-		--constant scan_en=0 --constant test_mode=0 --ignore 'port:scan_out.*' \
-		--cache $(ECO_DIR)/cells.json --summary $(ECO_DIR)/patch.json --tcl $@.new > $(ECO_DIR)/patch.log 2>&1 \
-		|| { tail -20 $(ECO_DIR)/patch.log; exit 1; }
-	grep "patch point\|rebuilding\|round\|proofs\|new gates\|without a load" $(ECO_DIR)/patch.log
-	mv $@.new $@
-
-# The patch on release 1.1's routed database, which stays as it is
-$(ECO_DIR)/eco.def: $(ECO_DIR)/patch.tcl $(BUILD_DIR)/eco.def $(STAMPS)/eco1_layout.hash
-	@echo "Applying the functional ECO"
-	rm -rf $(ECO_LAYOUT)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	ULVA_ECO_START=$(abspath $(RESULTS)/5_4_eco.odb) ULVA_ECO_START_SPEF=$(abspath $(RESULTS)/5_4_eco.spef) \
-		ULVA_ECO_PATCH=$(abspath $<) \
-		$(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/function_eco.tcl RUN_LOG_NAME_STEM=5_5_function_eco
-	$(call export_layout,$(ECO_RESULTS)/5_route.odb,$@,$(ECO_DIR)/eco.v) > $(ECO_DIR)/eco_export.log 2>&1
-	cat $(ECO_REPORTS)/5_5_function_eco.rpt
-
-# Final database, netlist and drop analysis of revision 2
-$(ECO_DIR)/final.def: $(ECO_DIR)/eco.def $(STAMPS)/final.hash
-	@echo "Recording the workload's activity on the revision 2 netlist"
-	$(MAKE) --no-print-directory own-power-activity OWN_NETLIST=$(ECO_DIR)/eco.v OWN_DIR=$(ECO_DIR)/workload \
-		OWN_BENCH=$(ECO_SOURCES)/tb/tb_ulva_tka.sv
-	@echo "Writing the final layout of revision 2"
-	ULVA_WORKLOAD_SAIF=$(abspath $(ECO_DIR)/workload/power/full.saif) $(ECO_LAYOUT_MAKE) do-finish
-	cp $(ECO_RESULTS)/6_final.def $@
-	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
-	cat $(ECO_REPORTS)/6_final_timing.rpt
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def
-	@echo "Writing the GDS of revision 2"
-	$(ECO_LAYOUT_MAKE) do-gds
-	cp $(ECO_RESULTS)/6_final.gds $@
-
-# Equivalence of revision 2's final netlist with the patched RTL, and its
-# hand-off views, by the same rules as release 1.1's in revision 2's folder
-ECO_AS_BUILD = BUILD_DIR=$(ECO_DIR) RTL_DIR=$(ECO_SOURCES)/rtl SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_HANDOFF= \
-	ECO_DIR=$(ECO_DIR)/unused -o $(ECO_DIR)/eco.def -o $(ECO_DIR)/stamps/final.hash
-
-eco1-equivalence: $(ECO_DIR)/final.def
-	$(MAKE) --no-print-directory equivalence-final $(ECO_AS_BUILD)
-
-eco1-handoff: $(ECO_DIR)/final.gds
-	$(MAKE) --no-print-directory handoff $(ECO_AS_BUILD)
-
-# Revision 2's hand-off views against release 1.1's
+# This release's hand-off views against an earlier release's, given as the
+# build folder that holds its handoff/ views: make handoff-compare REFERENCE=...
+REFERENCE ?=
 .PHONY: handoff-compare
 handoff-compare:
-	python3 -B scripts/compare_handoff.py $(BUILD_DIR) $(ECO_DIR)
-
-# The ECO stage's checks on its route, seen failing on a damaged copy of
-# revision 2's routed layout
-.PHONY: eco1-probe
-eco1-probe: $(ECO_DIR)/eco.def
-	rm -rf $(ECO_DIR)/probe
-	mkdir -p $(ECO_DIR)/probe
-	LEF_FILES="$(HANDOFF_LEFS)" PROBE_DEF=$< PROBE_DIR=$(ECO_DIR)/probe ULVA_HOME=$(CURDIR) \
-		$(call report_layout,$(ECO_DIR)/probe/probe.log,scripts/probe_wire_shapes.tcl) || { tail -20 $(ECO_DIR)/probe/probe.log; exit 1; }
-	grep "^probe:" $(ECO_DIR)/probe/probe.log
+	@test -n "$(REFERENCE)" || { echo "REFERENCE must name an earlier release's build folder"; exit 1; }
+	python3 -B scripts/compare_handoff.py $(REFERENCE) $(BUILD_DIR)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -86,9 +86,9 @@
       "+test=windows",
       "+test=apb",
       "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
-      "+test=reset_access"
+      "+test=reset_access",
+      "+test=ctrl",
+      "+test=in_order_workload"
     ]
   },
   "spec": "doc/spec.rst",

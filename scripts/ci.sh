@@ -37,9 +37,6 @@ cases_current() {
 step formats "${PYTHON}" model/check_formats.py
 step cases cases_current
 step function signoff run signoff/ulva_tka.toml --only lock,design,bench,coverage,mutants -j "${THREADS}" --out build/signoff/ci-function
-step revision-2-sources make eco1-sources
-step revision-2-function signoff run signoff/ulva_tka_eco1.toml --only design,bench,coverage,mutants -j "${THREADS}" \
-    --out build/signoff/ci-eco1-function
 step layout make ci THREADS="${THREADS}"
 
 echo

@@ -108,3 +108,13 @@ scheme = "reset"
 from = ["rst_core"]
 modes = ["func"]
 reason = "core reset state, which the APB side reads through its own synchronizer to refuse accesses"
+
+# runs of the bench that the design's list leaves out: two of the reset runs
+# and the in-order runs
+[[extra_bench]]
+top = "tb_ulva_tka"
+files = ["tb/tb_ulva_tka.sv"]
+plusargs = ["+test=reset_apb", "+test=reset_both", "+test=in_order_one_bank", "+test=in_order_toggle",
+    "+test=in_order_reset_core", "+test=in_order_reset_apb", "+test=in_order_reset_both",
+    "+test=in_order_reset_access", "+test=in_order_worst"]
+
