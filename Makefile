@@ -27,7 +27,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/scan.tcl flow/floorpl
 	flow/taps.tcl flow/pdn.tcl flow/export.tcl
 PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/clock_gates.tcl flow/stitch.tcl flow/resize.tcl flow/padding.tcl flow/place.tcl \
 	flow/export.tcl
-CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
+CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/pre_cts.tcl flow/padding.tcl flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
 GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/grt.tcl flow/export.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/export.tcl
 ECO_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/eco.tcl flow/export.tcl $(CONSTRAINTS)

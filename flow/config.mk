@@ -93,11 +93,11 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75
 # against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export ULVA_FLOW_SDC = $(ULVA_HOME)/constraints/ulva_tka_flow.sdc
-export PRE_CTS_TCL = $(ULVA_FLOW_DIR)/padding.tcl
-export PORT_LEAF_FROM = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-export PORT_LEAF_TO = BUFx12f_ASAP7_75t_R
-export PORT_GATE_SIZE = ICGx4
+export PRE_CTS_TCL = $(ULVA_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(ULVA_FLOW_DIR)/cts.tcl
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+export MACRO_CLOCK_EARLY = 10
+export MACRO_CLOCK_BUFFERS = 4
 
 # Repair margins, in ps
 export SETUP_SLACK_MARGIN = 5

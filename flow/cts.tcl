@@ -5,107 +5,80 @@
 set ::clock_tree_built 1
 source $::env(ULVA_FLOW_SDC)
 
-# Size up the leaf buffers of the result port registers. These registers
-# sit at the far end of the PV branch, behind a clock gate and its own
-# subtree, and two of them arrived 56 ps after the mean of all port
-# registers (signoff-8), where 5% of the period (46.9 ps) is allowed.
+# Return the rising-edge arrival at a pin in ps, midway between early and late
+proc clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
+    set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+    expr {($early + $late) / 2.0 * 1e12}
+}
+
+# Delay the macro clock pins that arrive well before the registers. The
+# tree builder reaches a macro's clock pin, far from any register, by fewer
+# levels than the registers, and in one of two runs it clocked the KV banks
+# 30 to 56 ps before the gather branch's mean. Each pin that arrives more
+# than MACRO_CLOCK_EARLY ps before the mean of the core clock's registers
+# gets a buffer between it and its leaf, up to MACRO_CLOCK_BUFFERS of them.
 set block [ord::get_db_block]
-set leaves [dict create]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || ![string match res_* [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    set register NULL
-    for {set step 0} {$step < 6 && $net ne "NULL"} {incr step} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} {
-            set register $inst
-            break
-        }
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs $iterm
-            }
-        }
-        if {[llength $inputs] != 1} {
-            break
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    if {$register eq "NULL"} {
-        continue
-    }
-    set clock_net [[$register findITerm CLK] getNet]
-    set leaf [[$clock_net getFirstOutput] getInst]
-    if {[string match BUF* [[$leaf getMaster] getName]]} {
-        dict set leaves [$leaf getName] $leaf
-    }
-}
-set resized 0
-foreach name [dict keys $leaves] {
-    if {[[[dict get $leaves $name] getMaster] getName] in $::env(PORT_LEAF_FROM)} {
-        replace_cell $name $::env(PORT_LEAF_TO)
-        incr resized
-    }
-}
-utl::info FLW 980 "Sized up $resized of [dict size $leaves] leaf buffers of result port registers to $::env(PORT_LEAF_TO)."
-
-# Take out the root buffer of a clock gate's subtree above those leaves, so
-# that the gate drives its few leaves itself. The root adds a level that
-# the registers without a gate don't have, and with it the result port
-# registers behind a gate still arrived 47.2 ps after the mean.
-set roots [dict create]
-foreach name [dict keys $leaves] {
-    set leaf [$block findInst $name]
-    set root [[[$leaf findITerm A] getNet] getFirstOutput]
-    if {$root eq "NULL"} {
-        continue
-    }
-    set root [$root getInst]
-    if {![string match BUF* [[$root getMaster] getName]]} {
-        continue
-    }
-    set gate [[[$root findITerm A] getNet] getFirstOutput]
-    if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
-        dict set roots [$root getName] $root
-    }
-}
-set gates [dict create]
-foreach name [dict keys $roots] {
-    set root [dict get $roots $name]
-    set input [[$root findITerm A] getNet]
-    set gate [[$input getFirstOutput] getInst]
-    dict set gates [$gate getName] $gate
-    set output [[$root findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $root} {
-            $iterm disconnect
-            $iterm connect $input
+set dbu [$block getDbUnitsPerMicron]
+set delay_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set added 0
+for {set round 0} {$round < $::env(MACRO_CLOCK_BUFFERS)} {incr round} {
+    estimate_parasitics -placement
+    set total 0.0
+    set count 0
+    set macro_pins {}
+    foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[$inst isBlock]} {
+            lappend macro_pins [list $pin $inst]
+        } else {
+            set total [expr {$total + [clock_arrival $pin]}]
+            incr count
         }
     }
-    odb::dbInst_destroy $root
-    odb::dbNet_destroy $output
+    set mean [expr {$total / $count}]
+    set early {}
+    foreach entry $macro_pins {
+        lassign $entry pin inst
+        set arrival [clock_arrival $pin]
+        if {$arrival < $mean - $::env(MACRO_CLOCK_EARLY)} {
+            lappend early [list [$inst findITerm [get_name $pin]] $arrival]
+        }
+        if {$round == 0} {
+            utl::info FLW 986 [format "Clock pin %s/%s arrives at %.1f ps, the registers' mean at %.1f ps." \
+                [$inst getName] [get_name $pin] $arrival $mean]
+        }
+    }
+    if {[llength $early] == 0} {
+        break
+    }
+    foreach entry $early {
+        lassign $entry iterm arrival
+        set leaf [$iterm getNet]
+        set name "macro_clock_delay_$added"
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $leaf
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm Y] connect $net
+        set box [$iterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr added
+        utl::info FLW 987 [format "Clock pin %s/%s at %.1f ps: buffer %s added." \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival $name]
+    }
 }
-utl::info FLW 981 "Took out [dict size $roots] subtree roots above the result port registers' leaves."
-
-# Size those clock gates up to drive the leaves, keeping their threshold
-# voltage. A drive-1 gate took 71 ps to drive them (signoff-9).
-foreach name [dict keys $gates] {
-    set master [[[dict get $gates $name] getMaster] getName]
-    regsub {^ICGx[0-9]+} $master $::env(PORT_GATE_SIZE) wanted
-    replace_cell $name $wanted
-    utl::info FLW 982 "Clock gate $name sized from $master to $wanted."
-}
+utl::info FLW 988 "Added $added buffers ahead of early macro clock pins."
+detailed_placement
 
 # Repair setup and hold on the tree, then legalize the new cells
 estimate_parasitics -placement
 repair_timing_helper
+eliminate_dead_logic
 align_sorter_pairs
 pad_sorter_cells
 detailed_placement

@@ -1,35 +1,78 @@
 # Ulva-TKA sorter padding
 
-# Pad every cell inside the sorter region by SORTER_PADDING sites on each
-# side. Abutted, two of its cells can put their pins so close that the two
-# VIA12 cuts of a net between them can't share an M2 track, and the router
-# then reaches the far bar of a pin, which doubles the length of the net.
-# The padding lives only in the session that sets it, so every stage that
-# legalizes cells sets it again, and the clock tree stage once more for the
-# cells that its repair adds.
-proc pad_sorter_cells {} {
-    set block [ord::get_db_block]
-    set region [$block findRegion sorter]
-    if {$region eq "NULL"} {
-        utl::error FLW 975 "The sorter region is missing."
+# Return the box of the sorter's fence, SORTER_REGION, in database units
+proc sorter_box {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    if {[llength $::env(SORTER_REGION)] != 4} {
+        utl::error FLW 975 "SORTER_REGION must be one box, left bottom right top in um."
     }
-    set boxes [$region getBoundaries]
-    set cells {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] ne "CORE" || [$inst isFixed]} {
-            continue
+    lmap value $::env(SORTER_REGION) {expr {round($value * $dbu)}}
+}
+
+# Return the sorter's movable cells. While the fence stands these are its
+# members. Once the fences are taken away, the members carry the property
+# ulva_unit of value sorter, and a cell that came later counts as the
+# sorter's when it stands in the fence's box on a signal net of a member.
+# Clock cells and other units' cells in the box are left out.
+proc sorter_cells {block} {
+    set cells [dict create]
+    set region [$block findRegion sorter]
+    if {$region ne "NULL"} {
+        foreach inst [$region getRegionInsts] {
+            dict set cells [$inst getName] $inst
         }
-        lassign [$inst getLocation] x y
-        foreach box $boxes {
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                lappend cells $inst
-                break
+    } else {
+        foreach inst [$block getInsts] {
+            set unit [odb::dbStringProperty_find $inst ulva_unit]
+            if {$unit ne "NULL" && [$unit getValue] eq "sorter"} {
+                dict set cells [$inst getName] $inst
+            }
+        }
+        if {[dict size $cells] == 0} {
+            utl::error FLW 978 "Neither the sorter's fence nor its marked cells are in the database."
+        }
+        lassign [sorter_box $block] left bottom right top
+        foreach inst [dict values $cells] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {[dict exists $cells [$neighbour getName]] || [[$neighbour getMaster] getType] ne "CORE"} {
+                        continue
+                    }
+                    lassign [$neighbour getLocation] x y
+                    if {[odb::dbStringProperty_find $neighbour ulva_unit] eq "NULL"
+                            && $x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+                        dict set cells [$neighbour getName] $neighbour
+                    }
+                }
             }
         }
     }
+    set movable {}
+    foreach inst [dict values $cells] {
+        if {![$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} {
+            lappend movable $inst
+        }
+    }
+    return $movable
+}
+
+# Pad every sorter cell by SORTER_PADDING sites on each side. Abutted, two
+# of its cells can put their pins so close that the two VIA12 cuts of a net
+# between them can't share an M2 track, and the router then reaches the far
+# bar of a pin, which doubles the length of the net. The padding lives only
+# in the session that sets it, so every stage that legalizes cells sets it
+# again, and the clock tree stage once more for the cells that its repair
+# adds.
+proc pad_sorter_cells {} {
+    set block [ord::get_db_block]
+    set cells [sorter_cells $block]
     set_placement_padding -instances $cells -left $::env(SORTER_PADDING) -right $::env(SORTER_PADDING)
-    utl::info FLW 976 "Padded [llength $cells] cells in the sorter region by $::env(SORTER_PADDING) sites on each side."
+    utl::info FLW 976 "Padded [llength $cells] sorter cells by $::env(SORTER_PADDING) sites on each side."
 }
 
 pad_sorter_cells
@@ -42,8 +85,10 @@ pad_sorter_cells
 # next legalization settles the moved cells.
 proc align_sorter_pairs {} {
     set block [ord::get_db_block]
-    set region [$block findRegion sorter]
-    set boxes [$region getBoundaries]
+    set sorter [dict create]
+    foreach inst [sorter_cells $block] {
+        dict set sorter [$inst getName] 1
+    }
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {round($::env(SORTER_PAIR_REACH) * $dbu)}]
     set moved 0
@@ -60,22 +105,14 @@ proc align_sorter_pairs {} {
                 set load [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || $load eq "NULL" || [$load isFixed] || [[$load getMaster] getType] ne "CORE"} {
+        if {$driver eq "NULL" || $load eq "NULL" || ![dict exists $sorter [$driver getName]]
+                || ![dict exists $sorter [$load getName]]} {
             continue
         }
         lassign [$driver getLocation] driver_x driver_y
         lassign [$load getLocation] load_x load_y
         set row_height [[$driver getMaster] getHeight]
         if {abs($driver_y - $load_y) != $row_height || abs($driver_x - $load_x) > $reach} {
-            continue
-        }
-        set inside 0
-        foreach box $boxes {
-            if {$driver_x >= [$box xMin] && $driver_x < [$box xMax] && $driver_y >= [$box yMin] && $driver_y < [$box yMax]} {
-                set inside 1
-            }
-        }
-        if {!$inside} {
             continue
         }
         set site [[lindex [$block getRows] 0] getSite]
