@@ -65,17 +65,38 @@ foreach inst [$block getInsts] {
 # Open every clock gate in shift. Synthesis ties the test enable of the gates
 # that it adds low, while the root gates take scan_en already.
 set gates 0
+set released {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
     set test_enable [$inst findITerm SE]
-    if {[$test_enable getNet] ne $scan_en} {
+    set net [$test_enable getNet]
+    if {$net ne $scan_en} {
         $test_enable disconnect
         $test_enable connect $scan_en
         incr gates
+        if {$net ne "NULL"} {
+            dict set released [$net getName] $net
+        }
     }
 }
 
-utl::info FLW 901 "Scan swap: $swapped flops swapped, $kept synchronizer stages kept plain, $gates clock gates opened by scan_en."
+# Remove the tie cells left without a load. A tie net that still reaches
+# another pin or a port keeps its tie.
+set ties 0
+dict for {name net} $released {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 0} {
+        continue
+    }
+    set tie [[lindex $iterms 0] getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+        continue
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr ties
+}
 
+utl::info FLW 901 "Scan swap: $swapped flops swapped, $kept synchronizer stages kept plain, $gates clock gates opened by scan_en, $ties tie cells removed."

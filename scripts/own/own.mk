@@ -15,7 +15,7 @@ OWN_DIR ?= build/own-checks
 OWN_CPUS ?= 0-3
 OWN_PIN := taskset -c $(OWN_CPUS)
 OWN_PYTHON ?= python3 -B
-OWN_CHECKS := own-utilization own-slvt own-scan own-xreset own-power-ratio own-wirelength
+OWN_CHECKS := own-utilization own-slvt own-scan own-xreset own-power-ratio own-wirelength own-loadless
 
 # Kit files and models
 OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -27,7 +27,7 @@ OWN_MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 OWN_GATE_FILES = $(OWN_DIR)/$(1)/netlist_sim.v $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS)
 OWN_LEF_ARGS := $(foreach lef,$(OWN_LEFS),--lef $(lef))
 
-.PHONY: own-checks own-power-activity $(OWN_CHECKS)
+.PHONY: own-checks own-power-activity own-loadless-probe $(OWN_CHECKS)
 
 # Every check, counted
 own-checks:
@@ -114,3 +114,22 @@ own-power-ratio: own-power-activity
 # Routed length of the sorter's nets against their Steiner length
 own-wirelength:
 	$(OWN_PYTHON) scripts/own/wirelength.py --def $(OWN_ROUTED_DEF) $(OWN_LEF_ARGS)
+
+# Standard-cell outputs that drive nothing
+own-loadless:
+	$(OWN_PYTHON) scripts/own/loadless.py --netlist $(OWN_NETLIST) $(OWN_LEF_ARGS)
+
+# Add a tie cell that drives nothing to a copy of the netlist, as the first
+# instance, and expect the loadless check to fail and to name it
+own-loadless-probe:
+	rm -rf $(OWN_DIR)/loadless-probe && mkdir -p $(OWN_DIR)/loadless-probe
+	sed '0,/);/s//);\n TIELOx1_ASAP7_75t_L loadless_probe (.L(loadless_probe_net));/' $(OWN_NETLIST) \
+		> $(OWN_DIR)/loadless-probe/netlist.v
+	@echo "Checking the copy with the added tie cell, log in $(OWN_DIR)/loadless-probe/check.log"
+	@$(OWN_PYTHON) scripts/own/loadless.py --netlist $(OWN_DIR)/loadless-probe/netlist.v $(OWN_LEF_ARGS) \
+		> $(OWN_DIR)/loadless-probe/check.log; status=$$?; tail -1 $(OWN_DIR)/loadless-probe/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^  loadless_probe (" $(OWN_DIR)/loadless-probe/check.log; then \
+		echo "PASS  loadless probe: the check fails and names the added tie cell"; \
+	else \
+		echo "FAIL  loadless probe: the check exited $$status without naming the added tie cell"; exit 1; \
+	fi
