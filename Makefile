@@ -31,6 +31,8 @@ CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/pre_cts.tcl flow/padding.tc
 GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/grt.tcl flow/export.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/export.tcl
 ECO_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/eco.tcl flow/export.tcl $(CONSTRAINTS)
+SORTER_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/wire_shapes.tcl flow/sorter_nets.tcl \
+	scripts/own/wirelength.py scripts/own/layout.py scripts/own/netlist.py $(CONSTRAINTS)
 FINAL_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/final.tcl scripts/own/own.mk scripts/own/sim_netlist.py \
 	scripts/own/power_ratio.py tb/tb_ulva_tka.sv
 HANDOFF_SCRIPTS := flow/handoff_abstract.tcl flow/handoff_timing.tcl
@@ -51,7 +53,7 @@ corner_libraries = $(foreach vt,LVT SLVT RVT,$(foreach file,AO_$(vt)_$(1)_nldm_2
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(file))) \
 	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-.PHONY: all test ci synth floorplan place cts grt route eco final gds handoff signoff clock-report picture equivalence \
+.PHONY: all test ci synth floorplan place cts grt route eco sorter final gds handoff signoff clock-report picture equivalence \
 	equivalence-final early check-floorplan placement-picture sorter-spread clean FORCE
 
 all: place
@@ -69,6 +71,7 @@ cts: $(BUILD_DIR)/cts.def
 grt: $(BUILD_DIR)/grt.def
 route: $(BUILD_DIR)/routed.def
 eco: $(BUILD_DIR)/eco.def
+sorter: $(BUILD_DIR)/sorter.def
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/layout.png
@@ -95,6 +98,7 @@ $(eval $(call input_hash,cts,$(CTS_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,grt,$(GRT_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,route,$(ROUTE_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,eco,$(ECO_SCRIPTS) $(STAMPS)/layout.command))
+$(eval $(call input_hash,sorter,$(SORTER_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,final,$(FINAL_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,equivalence,$(RTL) $(EQUIVALENCE_JOB) $(STAMPS)/equivalence.command))
 $(eval $(call input_hash,handoff,$(HANDOFF_SCRIPTS) $(CONSTRAINTS) $(HANDOFF_PARASITICS) $(STAMPS)/handoff.command))
@@ -159,8 +163,18 @@ $(BUILD_DIR)/eco.def: $(BUILD_DIR)/routed.def $(STAMPS)/eco.hash
 	$(call export_layout,$(RESULTS)/5_4_eco.odb,$@,$(BUILD_DIR)/eco.v) > $(BUILD_DIR)/eco_export.log 2>&1
 	cat $(REPORTS)/5_4_eco.rpt
 
+# Sorter nets over the wirelength limit: a cell of each moved a few sites on
+# the repaired layout, and only the moved pins' nets routed again
+$(BUILD_DIR)/sorter.def: $(BUILD_DIR)/eco.def $(STAMPS)/sorter.hash
+	@echo "Moving the cells of sorter nets over the wirelength limit"
+	rm -f $(RESULTS)/5_5_sorter.odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/sorter_nets.tcl RUN_LOG_NAME_STEM=5_5_sorter
+	cp $(RESULTS)/5_5_sorter.odb $(RESULTS)/5_route.odb
+	$(call export_layout,$(RESULTS)/5_5_sorter.odb,$@,$(BUILD_DIR)/sorter.v) > $(BUILD_DIR)/sorter_export.log 2>&1
+	cat $(REPORTS)/5_5_sorter.rpt
+
 # Final database, netlist, extraction and drop analysis
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.def $(STAMPS)/final.hash
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/sorter.def $(STAMPS)/final.hash
 	@echo "Recording the workload's activity on the repaired netlist"
 	$(MAKE) --no-print-directory own-power-activity OWN_NETLIST=$(BUILD_DIR)/eco.v OWN_DIR=$(BUILD_DIR)/workload
 	@echo "Writing the final layout"
@@ -284,6 +298,18 @@ REFERENCE ?=
 handoff-compare:
 	@test -n "$(REFERENCE)" || { echo "REFERENCE must name an earlier release's build folder"; exit 1; }
 	python3 -B scripts/compare_handoff.py $(REFERENCE) $(BUILD_DIR)
+
+# The sorter-net stage's checks, seen failing on a copy of the repaired
+# layout in which one held net's wire changes
+SORTER_PROBE := $(BUILD_DIR)/sorter_probe
+.PHONY: sorter-probe
+sorter-probe: $(BUILD_DIR)/eco.def
+	rm -rf $(SORTER_PROBE)
+	mkdir -p $(SORTER_PROBE)/results/asap7/ulva_tka/base
+	cp $(RESULTS)/5_4_eco.odb $(SORTER_PROBE)/results/asap7/ulva_tka/base/
+	$(LAYOUT_MAKE) WORK_HOME=$(abspath $(SORTER_PROBE)) run RUN_SCRIPT=$(CURDIR)/scripts/probe_sorter_nets.tcl \
+		RUN_LOG_NAME_STEM=5_5_sorter_probe > $(SORTER_PROBE)/probe.log 2>&1 || { tail -20 $(SORTER_PROBE)/probe.log; exit 1; }
+	grep "^probe:\|other nets changed" $(SORTER_PROBE)/probe.log
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -137,10 +137,21 @@ def pin_position(layout, lef, masters, places, instance, pin):
     return layout.microns(x) + offset[0], layout.microns(y) + offset[1]
 
 
+def write_table(path, rows, layout):
+    """One line a sorter net: name, ratio, routed and Steiner um, over (1 or 0), then its pins as instance and pin."""
+    with open(path, "w") as table:
+        for name, _, length, steiner in rows:
+            ratio = length / steiner if steiner > 0.0 else 0.0
+            over = 1 if steiner > 0.0 and length > LIMIT * steiner else 0
+            pins = " ".join(f"{instance} {pin}" for instance, pin in layout.nets[name]["pins"])
+            table.write(f"{name} {ratio:.4f} {length:.3f} {steiner:.3f} {over} {pins}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Routed length of the sorter's nets against their Steiner length.")
     parser.add_argument("--def", dest="def_path", required=True, help="routed layout")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--table", help="also write each sorter net's ratio, lengths and pins to this file")
     args = parser.parse_args()
 
     try:
@@ -188,6 +199,8 @@ def main():
     except LayoutError as error:
         print(f"FAIL  sorter wirelength: {error}")
         return 1
+    if args.table:
+        write_table(args.table, rows, layout)
     total_routed = sum(row[2] for row in rows)
     total_steiner = sum(row[3] for row in rows)
     if total_steiner <= 0.0:
