@@ -227,6 +227,8 @@ $(HANDOFF_DIR)/ulva_tka_%.lib $(HANDOFF_DIR)/ulva_tka_%.sdc: $(BUILD_DIR)/final.
 		LIBERTY_OUT=$(HANDOFF_DIR)/ulva_tka_$*.lib \
 		$(call write_views,$(HANDOFF_LOGS)/$*.log,flow/handoff_timing.tcl)
 	grep "worst slack\|port delays" $(HANDOFF_LOGS)/$*.log
+	awk '/^worst slack min / { found = 1; if ($$4 < 0) late = 1 } END { exit !found || late }' $(HANDOFF_LOGS)/$*.log \
+		|| { echo "Hold in the $* view without port drive is below zero or missing"; exit 1; }
 
 # Insertion delay and skew of each clock branch at SS and FF, with the
 # parasitics of the sign-off run of the same layout

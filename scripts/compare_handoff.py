@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Compare two folders of hand-off views, as make handoff writes them.
 
-Prints whether the abstracts are byte for byte equal, for each corner the
+Prints whether the abstracts are byte for byte equal and whether their
+outline and pins (names, direction, use, layers and shapes) are, for each corner the
 Liberty model's pins (supply pins included), timing arcs and area, the port delays of the SDC that
 moved and by how much, and the worst slacks that each corner's session
-logged. Exits with 1 if a view is missing or a line of it can't be read."""
+logged. Exits with 1 if a view is missing or a line of it can't be read, or
+if the abstracts' outline or pins differ."""
 
 import argparse
 import gzip
@@ -23,6 +25,21 @@ def read(path):
     opener = gzip.open if path.suffix == ".gz" else open
     with opener(path, "rt") as handle:
         return handle.read()
+
+
+def abstract(text):
+    """Return the macro's header lines and each pin's lines, leaving out the obstructions."""
+    macro = re.search(r"^MACRO ulva_tka\n(.*?)^END ulva_tka", text, re.M | re.S)
+    if not macro:
+        sys.exit("compare_handoff: no MACRO ulva_tka in an abstract")
+    body = macro.group(1)
+    pins = {}
+    for name, lines in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.M | re.S):
+        pins[name] = [" ".join(line.split()) for line in lines.splitlines() if line.strip()]
+    header = [" ".join(line.split()) for line in body.split("  PIN ", 1)[0].splitlines() if line.strip()]
+    if not pins or not any(line.startswith("SIZE") for line in header):
+        sys.exit("compare_handoff: an abstract has no pins or no size")
+    return header, pins
 
 
 def liberty(text):
@@ -63,8 +80,14 @@ def main():
     arguments = parser.parse_args()
     old_views, new_views = arguments.old / "handoff", arguments.new / "handoff"
 
-    same = read(old_views / "ulva_tka.lef") == read(new_views / "ulva_tka.lef")
-    print(f"abstract: {'byte for byte equal' if same else 'differs'}")
+    old_lef, new_lef = read(old_views / "ulva_tka.lef"), read(new_views / "ulva_tka.lef")
+    print(f"abstract: {'byte for byte equal' if old_lef == new_lef else 'differs'}")
+    (old_header, old_pins), (new_header, new_pins) = abstract(old_lef), abstract(new_lef)
+    changed = sorted(name for name in set(old_pins) | set(new_pins) if old_pins.get(name) != new_pins.get(name))
+    outline = "equal" if old_header == new_header else "DIFFERS"
+    print(f"abstract: outline and class {outline}; {len(old_pins)} -> {len(new_pins)} pins, "
+          f"{len(changed)} differ{': ' + ', '.join(changed[:10]) if changed else ''}")
+    faults = outline != "equal" or bool(changed)
     for corner in CORNERS:
         old_lib = liberty(read(old_views / f"ulva_tka_{corner}.lib"))
         new_lib = liberty(read(new_views / f"ulva_tka_{corner}.lib"))
@@ -83,6 +106,9 @@ def main():
         new_slack = slacks(arguments.new / "handoff_logs" / f"{corner}.log")
         print(f"{corner} session: setup {old_slack['max']:+.1f} -> {new_slack['max']:+.1f} ps, "
               f"hold {old_slack['min']:+.1f} -> {new_slack['min']:+.1f} ps")
+    if faults:
+        print("FAIL  the abstract's outline or pins changed, which chip integration can't take")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

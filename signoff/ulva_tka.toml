@@ -118,3 +118,20 @@ plusargs = ["+test=reset_apb", "+test=reset_both", "+test=in_order_one_bank", "+
     "+test=in_order_reset_core", "+test=in_order_reset_apb", "+test=in_order_reset_both",
     "+test=in_order_reset_access", "+test=in_order_worst"]
 
+# this layout's own goals: no figure worse than release 1.1's, and the clock
+# skew of release 1.0
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0136
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "wire_length_um"
+max = 778855
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.051

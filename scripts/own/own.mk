@@ -15,7 +15,8 @@ OWN_DIR ?= build/own-checks
 OWN_CPUS ?= 0-3
 OWN_PIN := taskset -c $(OWN_CPUS)
 OWN_PYTHON ?= python3 -B
-OWN_CHECKS := own-utilization own-slvt own-scan own-xreset own-power-ratio own-wirelength own-loadless
+OWN_CHECKS := own-utilization own-slvt own-scan own-xreset own-power-ratio own-wirelength own-loadless \
+	own-hold-buffers
 
 # Kit files and models
 OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -101,7 +102,10 @@ own-power-activity:
 		--output $(OWN_DIR)/power/idle.saif
 
 # Standard-cell idle power against full-load power at TT, from the
-# workload's activity on the netlist
+# workload's activity on the netlist, and the clock network's power at full
+# load against release 1.1's 14.0 mW
+OWN_CLOCK_MAX_MW ?= 14.0
+
 own-power-ratio: own-power-activity
 	@echo "Analyzing power at TT, log in $(OWN_DIR)/power/power.log"
 	PLATFORM_DIR=$(OWN_PLATFORM) OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_SDC=$(OWN_SDC) \
@@ -109,7 +113,7 @@ own-power-ratio: own-power-activity
 		OWN_SAIF_IDLE=$(OWN_DIR)/power/idle.saif OWN_REPORT_DIR=$(OWN_DIR)/power \
 		$(OWN_PIN) $(call analyze_power,$(OWN_DIR)/power/power.log,scripts/own/power.tcl) \
 		|| { tail -20 $(OWN_DIR)/power/power.log; exit 1; }
-	$(OWN_PYTHON) scripts/own/power_ratio.py judge --reports $(OWN_DIR)/power
+	$(OWN_PYTHON) scripts/own/power_ratio.py judge --reports $(OWN_DIR)/power --clock-max-mw $(OWN_CLOCK_MAX_MW)
 
 # Routed length of the sorter's nets against their Steiner length
 own-wirelength:
@@ -133,3 +137,9 @@ own-loadless-probe:
 	else \
 		echo "FAIL  loadless probe: the check exited $$status without naming the added tie cell"; exit 1; \
 	fi
+
+# Hold buffers that repair added, against release 1.1's 6,984
+OWN_HOLD_BUFFERS_MAX ?= 6984
+
+own-hold-buffers:
+	$(OWN_PYTHON) scripts/own/hold_buffers.py $(OWN_NETLIST) --max $(OWN_HOLD_BUFFERS_MAX)

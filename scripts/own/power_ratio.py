@@ -166,6 +166,13 @@ def command_judge(args):
     verdict = "PASS" if ratio <= LIMIT else "FAIL"
     print(f"{verdict}  power ratio: standard-cell idle power {cells['idle']:.4f} mW is {100.0 * ratio:.1f}% "
           f"of full-load {cells['full']:.4f} mW at TT (limit {100.0 * LIMIT:.0f}%)")
+    if args.clock_max_mw is not None:
+        clock = power["full"]["Clock"]
+        clock_verdict = "PASS" if clock <= args.clock_max_mw else "FAIL"
+        print(f"{clock_verdict}  clock network power: {clock:.4f} mW at full load at TT "
+              f"(at most {args.clock_max_mw} mW)")
+        if clock_verdict == "FAIL":
+            verdict = "FAIL"
     return 0 if verdict == "PASS" else 1
 
 
@@ -182,6 +189,7 @@ def main():
     pins.add_argument("--duration", type=int, help="expected length of the window in ps")
     judge = commands.add_parser("judge")
     judge.add_argument("--reports", required=True)
+    judge.add_argument("--clock-max-mw", type=float)
     args = parser.parse_args()
     return {"windows": command_windows, "pins": command_pins, "judge": command_judge}[args.command](args)
 
