@@ -7,7 +7,10 @@ second reading of the revised plan added D11 and D12, and a third, of the
 floorplan and clocking that moved the KV spine west of the centre, added D13
 to D19. A fourth, of revision 2's ``CTRL.in_order`` (the specification's
 gather scheduler and register sections and the planned change), added D20
-to D23. The fix column gives
+to D23. A fifth, of release 1.3's layout plan (the fences taken away before
+the clock tree is built, the tie cells removed in the scan swap and a stage
+that moves the cells of sorter nets over the wirelength limit), added D24
+to D28. The fix column gives
 what the design now does, and the last column the bench run, assertion or
 layout run that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench.
@@ -233,3 +236,65 @@ top-level testbench.
      - The bench prints ``in_order_group_cycles`` and fails above 280; the
        specification states the measured figure and the worst case.
      - bench run ``in_order_workload``
+   * - D24
+     - The planned sorter-net stage assumed that each net over 1.3 joins
+       cells in neighbouring rows and closes by moving one cell a few
+       sites. In release 1.1 only 2 of the 6 nets matched. Two had both
+       cells side by side in one row and still routed at 1.32, one spanned
+       two rows and one three, three had only the padding free beside both
+       cells, and one load was a scan register, whose move would route its
+       clock leaf and a 25-pin scan enable net again.
+     - serious
+     - The stage tries, nearest first, places up to six sites along the
+       cell's own row, in each row up to the other cell's and beside the
+       other cell, over fill only. Registers, clock cells, taps and fixed
+       cells never move. Each trial routes the moved pins' nets with every
+       other net held, and is undone when the net stays above 1.3, another
+       sorter net goes over or a pin loses access. The stage stops if any
+       held net's wires change, on a router violation or on lost timing.
+     - the release run's sorter stage and own wirelength check,
+       ``make sorter-probe``
+   * - D25
+     - The planned check on outputs without a load failed on release 1.1
+       for 502 outputs that the tie fix does not touch: 500 carry outputs
+       (``CON``) of full adders whose sum synthesis uses alone, and two
+       inverters that the placement repair left with no load.
+     - moderate
+     - The check fails on any cell with no output in use and lists the
+       unused second outputs of cells in use, which serve the function
+       through their other output. Dead logic is removed after the
+       placement repair and after the clock tree's repair.
+     - own loadless check on the release run, its probe
+   * - D26
+     - The plan offered a change to the clock gate wrapper as another fix
+       for the ties. Synthesis infers 2,122 of the 2,127 gates without the
+       wrapper, and the five wrapper gates take ``scan_en`` already, so the
+       change would remove no tie. Release 1.1 holds 2,122 loadless ties,
+       none shared.
+     - minor
+     - The scan swap removes each tie whose net it leaves without a load
+       (2,122 in the release run).
+     - own loadless check on the release run
+   * - D27
+     - With the fences gone, the sorter padding found cells by the sorter's
+       box, which then also holds clock buffers and other units' cells. A
+       tree built from release 1.1's placement without fences left 674
+       clock buffers and 36 cells of other units in the box, and the
+       clock tree stage padded 6,126 cells where the sorter has 5,378.
+     - minor
+     - Before the fences go, each member keeps its fence's name as a
+       property. The padding and the pairing of short nets take the
+       sorter's members and the cells that later stages add on their
+       signal nets inside the box.
+     - the clock tree stage's log (cells padded), own wirelength check
+   * - D28
+     - The result port clocking (leaves sized to BUFx12f, a subtree root
+       removed, the gate sized to ICGx4) was made for a PV branch that the
+       fences made late. Without fences it made ``res_valid``'s register
+       the earliest port register, 22.3 ps before the mean at SS, where
+       the sign-off read 18.7 ps more than the flow's estimate in release
+       1.1.
+     - moderate
+     - The result port clocking is taken out, since its cause is gone.
+     - port skew in the release run's sign-off
+
