@@ -190,8 +190,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 	cp $(RESULTS)/6_final.gds $@
 
 # Picture of the routed layout, about 800 pixels wide
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def scripts/layout_image.tcl
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def scripts/layout_image.tcl flow/config.mk
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(BUILD_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=800 \
+		FLOW_CONFIG=flow/config.mk \
 		openroad -exit scripts/layout_image.tcl
 
 # Hand-off views of the final layout

@@ -15,6 +15,35 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64} {
 puts "Reading $::env(LAYOUT_DEF)"
 read_def $::env(LAYOUT_DEF)
 
+# Outline the unit fences, which the flow takes away before the clock tree
+# is built, with the boxes of the flow settings. The outlines are drawn on
+# the Pad layer, which the block does not use, in this session only.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer Pad]
+set outline [odb::dbNet_create $block fence_outline]
+$outline setSpecial
+set wire [odb::dbSWire_create $outline ROUTED]
+set edge [expr {round(1.2 * $dbu)}]
+set fences 0
+set settings [open $::env(FLOW_CONFIG)]
+foreach line [split [read $settings] \n] {
+    if {![regexp {^export (SORTER|ESTIMATOR|PV)_REGION = (.*)$} $line -> unit boxes]} {
+        continue
+    }
+    foreach {left bottom right top} [lmap value $boxes {expr {round($value * $dbu)}}] {
+        odb::dbSBox_create $wire $layer $left $bottom $right [expr {$bottom + $edge}] STRIPE
+        odb::dbSBox_create $wire $layer $left [expr {$top - $edge}] $right $top STRIPE
+        odb::dbSBox_create $wire $layer $left $bottom [expr {$left + $edge}] $top STRIPE
+        odb::dbSBox_create $wire $layer [expr {$right - $edge}] $bottom $right $top STRIPE
+    }
+    incr fences
+}
+close $settings
+if {$fences != 3} {
+    error "expected the three fence boxes in $::env(FLOW_CONFIG), found $fences"
+}
+
 # Draw the routed layout without the supply mesh above M7, which would
 # hide the signal wires
 set hidden {}
