@@ -58,7 +58,7 @@ for {set round 0} {$round < $::env(MACRO_CLOCK_BUFFERS)} {incr round} {
         set leaf [$iterm getNet]
         set name "macro_clock_delay_$added"
         set buffer [odb::dbInst_create $block $delay_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_out"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $leaf
         $iterm disconnect
