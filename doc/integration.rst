@@ -5,51 +5,39 @@ Ulva-TKA integration
 SRAM macros, its power grid up to M9 and its clock trees inside. You place it
 as a hard macro and connect three streams, an APB port, two clocks, two
 resets, the scan ports and the supplies. The views and figures in this guide
-come from run signoff-10, a rebuild of release 1.1's layout from a clean
-checkout of commit a151c50, in which the sign-off command gave SIGNOFF PASS
-and one of the project's own checks (the sorter wirelength) failed. Run
-signoff-11 and signoff-12 repeated them to the digit. Revision 2 (release 1.2) is
-described in the next section. Release
-1.0 (commit acaff7c) had the KV spine at the centre of the die, and its views
-are not those described here. The figures that a later layout can change are collected under
-`Figures for integration`_, each with the run that produced it.
+are those of release 1.3, from run signoff-13, a build of commit 5dbbdf5
+from a clean checkout, in which the sign-off command gave SIGNOFF PASS and
+every one of the project's own checks passed. Release 1.3 carries revision 2
+of the design (the Ulva-TKA interface, section Revisions). The figures that
+a later layout can change are collected under `Figures for integration`_,
+each with the run that produced it.
 
-Revision 2
-----------
+Release 1.3
+-----------
 
-Release 1.2 carries revision 2 of the design (the Ulva-TKA interface,
-section Revisions). It was made as an ECO on release 1.1's routed layout:
-76 cells were added, 28 removed and 36 swapped to a faster threshold
-voltage in their place, no cell moved, and only the 213 nets that the patch
-touches were routed again; every other net keeps release 1.1's wires. The
-outline, the pins, the power grid and the clock tree's cells and places are
-release 1.1's. The figures of this section come from run signoff-12
-(``make handoff-compare`` on its views). ``make handoff`` writes revision 2's views to
-``build/eco1/handoff/`` beside release 1.1's in ``build/flow/handoff/``.
+Release 1.3 is a new layout of revision 2, built from its RTL with the
+outline, the pins and the power grid of release 1.2. The clock tree was
+built among the registers without the placement fences, so its skew and
+insertion delay changed, and every cell's place and every wire differ from
+release 1.2's. If you integrated release 1.2, you must take again:
 
-If you integrated release 1.1, you must take again:
-
-- The register map. ``ID`` reads 0x544B4102, and ``CTRL`` at 0x020 is a
-  register, where revision 1 ended every access to 0x020 with
-  ``apb_pslverr``. Software that never writes ``CTRL`` sees no other
-  difference.
+- The GDS, the netlist and the parasitics.
 - The timing views and constraints. The three Liberty models have the same
-  842 pins and the same 1,678 arcs, but their tables changed with the layout
-  (the block's area grew by 5.0 um2, and the worst setup slack in the SS
-  session rose from 21.6 to 21.8 ps). In the SDC files 1,668 of the 1,670
-  port delays moved, by at most 1.2 ps at SS, 1.5 ps at TT and 2.6 ps at FF,
-  because the mean clock arrival at the port registers moved.
-- The netlist, the parasitics and the GDS, which hold the new cells.
-- The scan description. The new register is in chain 14, between
-  ``u_control.u_window.sketch_loads[2]`` and ``sketch_loads[1]``, so
-  chain 14 now holds 1,127 flops and inverts its data like the odd chains.
+  842 pins and 1,678 arcs as release 1.2's, with new tables (the block's
+  cell area fell by 393 um2). In the SDC files 1,668 of the 1,670 port
+  delays moved, by up to 32.5 ps at SS, 23.1 ps at TT and 17.2 ps at FF,
+  because the mean clock arrival at the port registers moved from 392 to
+  366 ps at SS.
+- The scan description. The chains were stitched anew: chain 0 holds 82
+  flops, chains 1, 3, 5, 7, 9, 11 and 13 hold 1,126, and chains 2, 4, 6,
+  8, 10, 12, 14 and 15 hold 1,127 and invert their data.
 
-The abstract (``ulva_tka.lef``) is byte for byte the same as release 1.1's,
-so the floorplan, the pins, the blockages and the supply connections of the
-chip need no change. The hand-off sessions of revision 2 read hold at FF of
-+2.0 ps (release 1.1: +2.6 ps) and +8.7 ps at TT without the port drive, so
-a top that balanced its hold against release 1.1's views has 0.6 ps less at
-FF.
+The register map and the function are release 1.2's, and ``ID`` still reads
+0x544B4102. The abstract (``ulva_tka.lef``) is byte for byte the same as
+release 1.2's (``make handoff-compare``), so the floorplan, the pins, the
+blockages and the supply connections of the chip need no change. Hold in
+the hand-off sessions without the port drive rose to +9.1 ps at FF (release
+1.2: +2.0 ps) and +15.5 ps at TT.
 
 Hand-off views
 --------------
@@ -58,7 +46,7 @@ Hand-off views
 ``build/flow/handoff/`` and the log of each session to
 ``build/flow/handoff_logs/``. It takes the parasitics from the sign-off
 extraction, so ``make signoff`` must run first. The views described here were
-written in signoff-10.
+written in signoff-13.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +360,7 @@ inverts its data. The chain lengths and the chains that invert are given under
 
 The project's scan shift simulation of the routed netlist, without cell
 delays and with a 5 ns clock, passed every bit through all 16 chains in
-signoff-10. Shift timing at 200 MHz rests on the sign-off of the shift mode.
+signoff-13. Shift timing at 200 MHz rests on the sign-off of the shift mode.
 Capture, with ``test_mode`` high and ``scan_en`` low, is neither a timed mode
 nor simulated, and no test patterns are part of the hand-off.
 
@@ -420,72 +408,73 @@ specified macro powers.
      - Value
      - Run
    * - Worst setup slack at SS, both modes
-     - +13.6 ps
-     - signoff-10, sign-off
-   * - Worst hold slack at FF, both modes (window write data into the
-       sketch RAM)
-     - +2.5 ps
-     - signoff-10, sign-off
+     - +33.4 ps
+     - signoff-13, sign-off
+   * - Worst hold slack at FF, both modes
+     - +9.1 ps
+     - signoff-13, sign-off
    * - Worst slack in the timing model sessions, without port drive
-     - setup +21.6 ps at SS, hold +2.6 ps at FF, +8.7 ps at TT and +11.2 ps
-       at SS. The ECO stage repairs hold against ideal input edges, so no
-       input needs the assumed BUFx4 driver.
-     - signoff-10, hand-off
+     - setup +33.3 ps at SS, hold +9.1 ps at FF, +15.5 ps at TT and +27.6 ps
+       at SS. The hold repair on the routed layout works against ideal
+       input edges, so no input needs the assumed BUFx4 driver.
+     - signoff-13, hand-off
    * - ``clk`` insertion delay to all registers (mean), SS and FF
-     - 392 ps, 205 ps
-     - signoff-10, clock report
+     - 366 ps, 195 ps
+     - signoff-13, clock report
    * - ``pclk`` insertion delay to all registers (mean), SS and FF
-     - 139 ps, 73 ps
-     - signoff-10, clock report
+     - 104 ps, 54 ps
+     - signoff-13, clock report
+   * - ``clk`` skew at SS
+     - 57.4 ps
+     - signoff-13, sign-off
    * - Port registers against the mean clock arrival, SS
-     - within 38.7 ps
-     - signoff-10, sign-off
+     - within 18.1 ps
+     - signoff-13, sign-off
    * - Standard-cell power at SS, workload
-     - 32.9 mW (clock 11.1, registers 11.1, logic 10.7)
-     - signoff-10, sign-off
+     - 32.0 mW (clock 10.1, registers 11.0, logic 10.8)
+     - signoff-13, sign-off
    * - Macro power at SS, workload
-     - 69.4 mW, estimate (from the kit's typical views and the specified
+     - 69.5 mW, estimate (from the kit's typical views and the specified
        macro powers)
-     - signoff-10, sign-off
+     - signoff-13, sign-off
    * - Block power at SS, workload
-     - 102.3 mW, estimate
-     - signoff-10, sign-off
+     - 101.4 mW, estimate
+     - signoff-13, sign-off
    * - Standard-cell power at TT, full load
-     - 38.6 mW (clock 14.0)
-     - signoff-10, own check
+     - 37.3 mW (clock 12.8)
+     - signoff-13, own check
    * - Standard-cell power at TT, idle
-     - 1.97 mW, 5.1% of full load (limit 15%)
-     - signoff-10, own check
+     - 1.98 mW, 5.3% of full load (limit 15%)
+     - signoff-13, own check
    * - Specified macro power for IR analysis
      - 8 mW for each of the four 256x256, 4 mW for the 64x256, 3 mW for
        each of the two 64x64, all estimates
      - specification
    * - Static drop at SS on ``VDD``
-     - 11.6 mV (1.84%), estimate, worst at ``u_query_ram0``
-     - signoff-10, sign-off
+     - 11.6 mV (1.84%), estimate
+     - signoff-13, sign-off
    * - Static drop at SS on ``VSS``
      - 9.4 mV (1.49%), estimate
-     - signoff-10, sign-off
+     - signoff-13, sign-off
    * - Static drop left for the chip within the specification's limit
      - 1.0 mV (0.16%) on ``VDD``, 3.2 mV (0.51%) on ``VSS``, estimates
-     - from signoff-10
+     - from signoff-13
    * - Scan chain lengths
-     - 82 flops in chain 0, 1,126 in chains 1, 2, 4, 6, 8, 10, 12 and 14,
-       and 1,127 in chains 3, 5, 7, 9, 11, 13 and 15 (revision 2: chain 14
-       holds 1,127)
-     - signoff-10, signoff-11 and signoff-12, own check
+     - 82 flops in chain 0, 1,126 in chains 1, 3, 5, 7, 9, 11 and 13, and
+       1,127 in chains 2, 4, 6, 8, 10, 12, 14 and 15
+     - signoff-13, own check
    * - Chains that invert their data
-     - 3, 5, 7, 9, 11, 13 and 15 (revision 2: and 14)
-     - signoff-10, signoff-11 and signoff-12, own check
+     - 2, 4, 6, 8, 10, 12, 14 and 15
+     - signoff-13, own check
    * - Cycles per group, workload with bank conflicts
      - 256
-     - signoff-10, testbench ``workload``
+     - signoff-13, testbench ``workload``
    * - Cycles per group without bank conflicts
      - 256
-     - signoff-10, testbench ``conflict_free``
+     - signoff-13, testbench ``conflict_free``
    * - Window load into an idle engine
      - 1,056 cycles
-     - signoff-10, testbench ``workload``
+     - signoff-13, testbench ``workload``
 
 What was not checked
 --------------------
@@ -498,6 +487,7 @@ that cross the block's edge are unchecked.
 
 The sign-off command's DRC runs its deck on a sample of 119 of the die's 594
 windows a run. On release 1.0's GDS the default draw and six more found no
-marker in the rules it judges; on release 1.1's GDS only the default draw
-ran (signoff-10). The windows that no draw reached have not been checked,
-and 15 rules that stock blocks also break are not judged.
+marker in the rules it judges; on the GDS of release 1.1 (signoff-10) and
+of release 1.3 (signoff-13) only the default draw ran. The windows that no draw reached have not been checked,
+and 14 rules that stock blocks also break (109,545 markers in signoff-13) are
+not judged.

@@ -3,7 +3,7 @@ Ulva-TKA interface
 
 This document says what you see at the ports and registers of ``ulva_tka``.
 The arithmetic behind the results is in the Ulva-TKA specification. It
-describes revision 2, which release 1.2 carries. Section Revisions lists
+describes revision 2, which releases 1.2 and 1.3 carry. Section Revisions lists
 what differs from revision 1 (releases 1.0 and 1.1).
 
 Ports
@@ -274,7 +274,7 @@ Revisions
      - 0x000 to 0x01C; an access to 0x020 ends with ``apb_pslverr``
    * - 2
      - 0x544B4102
-     - 1.2
+     - 1.2, 1.3
      - adds ``CTRL`` at 0x020; every other address behaves as in revision 1
 
 The ports, the streams, the reset behaviour and the results are the same in

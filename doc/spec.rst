@@ -542,11 +542,13 @@ um\ :sup:`2`. The outline is a die of 261.792 x 218.160 um with a core of
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 84035d6, after the first whole sign-off runs
+The RTL was frozen at commit 84035d6, after the first whole sign-off runs
 called for no change to it other than the top's ``KEYS_PER_CYCLE`` default.
-The outline above is fixed with it. From here on an RTL change needs a reason
-from a report, a review or a failing test, given in its commit and in the run
-records.
+The outline above is fixed with it. Revision 2 (``CTRL.in_order``) was made
+as an ECO on release 1.1's routed layout for release 1.2, and its RTL and
+bench changes stand in ``rtl/`` and ``tb/`` from release 1.3 on, which was
+laid out anew from them. An RTL change needs a reason from a report, a
+review or a failing test, given in its commit and in the run records.
 
 Floorplan
 ~~~~~~~~~
@@ -630,7 +632,9 @@ on M6, which has 2,625 tracks over the spine's height.
 
 The sorter, the estimator and PV are held in fence regions, which take a
 unit's registers and the gates of their fan-in cones, and keep other cells
-out.
+out. The fences hold through placement and are taken away before the clock
+tree is built, so that its buffers and the synthesis clock gates can stand
+among the registers that the fences placed (section Clock structure).
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +718,18 @@ The sorter's
 cells get one site of padding on each side in every stage that legalizes
 cells. Abutted, two of its cells can put two VIA12 cuts of one net within
 the spacing of one M2 track, and the router then reaches the far bar of the
-pin, which doubles the length of a short net.
+pin, which doubles the length of a short net. Once the fences are gone, the
+sorter's cells are its fence members, which keep the fence's name as a
+property, and the cells that later stages add on their nets inside the
+fence's box.
+
+A few short sorter nets still route over 1.3 times their Steiner length,
+where the legalizer stacks two cells in neighbouring rows and the route
+needs an M3 jog between access points that lie further apart than the pin
+centres. After the hold repair on the routed layout, a stage moves one
+cell of each such net a few sites, over fill only, to a place where the
+route closes, and routes only the moved pins' nets again with every other
+net held. Registers and clock cells never move.
 
 .. list-table::
    :header-rows: 1
@@ -758,18 +773,28 @@ at TT, against 14.7 mW for release 1.0, and BUFx6f roots bring it back
 below that. A leaf drives up to 16 sinks within 20 um, so that the tree
 builder's largest slew at a register stays near 43 ps at SS. The
 double-width, double-spacing rule goes on the trunk levels only, because
-the levels below run through the crowded KV channel and the sorter. The
-macro clock pins are sinks of the tree builder, which balances them with
-the registers of their branch.
+the levels below run through the crowded KV channel and the sorter.
 
-The result port registers stand at the far end of the PV branch, some of
-them behind a clock gate. The sign-off holds every port register within 5%
-of the period (46.9 ps) of the mean arrival of all port registers, and two
-of them arrived 56 ps after it (signoff-8), and 84 ps after it once the
-roots were BUFx6f (signoff-9). After the tree is built, the flow sizes the
-result port registers' leaf buffers up to BUFx12f, takes out the root
-buffer of a gate's subtree above them, and sizes that gate up to ICGx4, so
-that the gate drives its few leaves itself.
+The tree is built once the fences are taken away, among the registers that
+the fences placed. With the fences in force (release 1.1) no clock buffer or
+synthesis clock gate could stand in the PV, sorter or estimator region, so
+PV's leaves stood at the fence edges, 329 of its 687 leaf buffers drove a
+register more than 20 um away, and the skew at SS was 116 ps.
+
+The macro clock pins are sinks of the tree builder. It reaches them, far
+from any register, by fewer levels than the registers, and in one of two
+trial trees it clocked the KV banks 26 to 56 ps before the mean of the
+gather branch, which they belong to.
+After the tree is built, the flow puts a buffer (BUFx4, RVT) ahead of each
+macro clock pin that arrives more than 10 ps before the mean of the core
+clock's registers, and repeats that up to four times.
+
+The sign-off holds every port register within 5% of the period (46.9 ps)
+of the mean arrival of all port registers. Release 1.1 sized the result
+port registers' leaves up, took a subtree root out above them and sized
+their clock gate up, because the fences made PV's branch late. Without the
+fences that made ``res_valid``'s register the earliest port register, so
+the flow no longer does it.
 
 Scan chains are stitched branch by branch and, within a branch, clock net
 by clock net, so that neighbours in a chain share a clock gate or a leaf and
@@ -777,10 +802,15 @@ see little skew.
 
 The table gives the insertion delay (mean arrival at the register clock
 pins, midway between early and late) and the skew of each branch, from run
-signoff-10 (``make clock-report``). The branch means at SS lie within 28.1 ps
-of each other (release 1.0: 28 ps). PV's branch has the widest skew (98 ps
-at SS, from 383 to 481 ps); its cause was not traced, and the sign-off's
-slack check passes with it.
+signoff-13 (``make clock-report``'s script on that run's final layout and
+parasitics). The branch means at SS lie within 14.5 ps of each other. QK's
+branch has the widest skew, 50.4 ps at SS: its row registers in the KV
+channel sit at the ends of the longest trunk and arrive at up to 402.3 ps.
+The earliest registers are the estimator's control registers at the south
+end of its former fence and the registers of synthesis clock gates that
+drive them without a buffer (345 to 348 ps). The sign-off reads 57.4 ps of
+skew at SS, against the 51 ps that this layout aimed at (release 1.1: 116
+ps). The tree builder gives a largest register clock slew of 44.2 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -792,54 +822,57 @@ slack check passes with it.
      - FF mean (ps)
      - FF skew (ps)
    * - free-running ``clk``
-     - 1512
-     - 386
-     - 39
-     - 214
-     - 23
+     - 1,513
+     - 371
+     - 27
+     - 203
+     - 17
    * - estimator
      - 776
-     - 385
-     - 43
-     - 200
-     - 23
+     - 359
+     - 40
+     - 194
+     - 19
    * - sorter
-     - 1440
-     - 397
-     - 61
-     - 208
-     - 32
+     - 1,440
+     - 373
+     - 41
+     - 197
+     - 20
    * - gather, with the KV banks
-     - 4060
-     - 380
-     - 55
-     - 203
-     - 32
+     - 4,060
+     - 366
+     - 43
+     - 195
+     - 27
    * - QK, with the query RAMs' read port
-     - 5111
-     - 389
-     - 55
-     - 204
-     - 29
+     - 5,111
+     - 370
+     - 50
+     - 196
+     - 24
    * - PV
-     - 4001
-     - 408
-     - 98
-     - 206
-     - 52
+     - 4,001
+     - 359
+     - 35
+     - 189
+     - 20
    * - ``pclk``
      - 87
-     - 139
-     - 3
-     - 73
+     - 104
+     - 2
+     - 54
      - 3
    * - ``clk``, all branches
-     - 16900
-     - 392
-     - 116
-     - 205
-     - 53
+     - 16,901
+     - 366
+     - 57
+     - 195
+     - 33
 
-The clock network takes 36.2% (14.0 of 38.6 mW) of the standard-cell power at TT in the
-workload's full-load window and 57.3% (1.13 of 1.97 mW) in its idle window (signoff-10, own
-power check).
+The macro clock pins arrive at 367.4 to 399.5 ps at SS, inside the
+registers' spread.
+
+The clock network takes 34.4% (12.8 of 37.3 mW) of the standard-cell power
+at TT in the workload's full-load window (signoff-13, own power check;
+release 1.1: 14.0 mW).

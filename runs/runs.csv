@@ -48,3 +48,8 @@ signoff-12,2026-12-24,b01dabd,sign-off,0.0136,0.0,0.0025,,0,13514,83511,make sig
 signoff-12 rev2,2026-12-24,b01dabd,sign-off,0.0141,0.0,0.0026,,0,13519,83559,same run; signoff/ulva_tka_eco1.toml: SIGNOFF PASS (28 passed); goals met (0 moved; 76 added; 213 rerouted); own checks 5 of 6 (wirelength 6 nets); eco1-equivalence proved
 release-6,2026-12-24,b01dabd,sign-off --release,0.0141,0.0,0.0026,,0,13519,83559,revision 2 under the release bars: SIGNOFF PASS (29 passed; record 29 of 29)
 release-7,2026-12-24,b01dabd,sign-off --release,0.0136,0.0,0.0025,,0,13514,83511,release 1.1 under the release bars: SIGNOFF PASS (28 passed; record 25 of 25)
+tree-1 A,2026-12-24,e433d1b + working tree,sign-off --only slack clocks electrical,0.0366,0.0,0.0079,2,,,,revision 2 from rtl/ with the fences taken away before the tree: sign-off skew 52.0 ps (release 1.1: 116); port skew 33.8 ps; 5892 hold buffers; 4 sorter nets above 1.3; runs/tree-1.rst
+tree-1 B,2026-12-24,working tree,clock tree,,,,,,,,A with the ties removed: the tree builder clocked the KV banks 26 to 56 ps before the gather branch's mean (sinks 320.8 to 416.8 ps); runs/tree-1.rst
+tree-1 C,2026-12-24,working tree (flow of 21722db),final (flow),0.0272,0.0,0.0093,20,0,,78827,B with buffers ahead of early macro clock pins and no result port clocking: sinks 362.9 to 408.5 ps at the tree stage; sorter-net stage moved 4 of 4 nets; own loadless; hold buffers 5916; wirelength 0 nets; runs/tree-1.rst
+signoff-13 stopped,2026-12-24,21722db,sign-off,,,,,,,,make signoff from a clean clone: the sign-off's netlist reader refused the final netlist (delay buffers and their nets shared names macro_clock_delay_0 to 5); stopped; fixed in 5dbbdf5
+signoff-13,2026-12-24,5dbbdf5,sign-off,0.0334,0.0,0.0091,20,0,13126,78820,make signoff from a clean clone with --record: SIGNOFF FAIL on goals only (clock_skew_ns 57.4 ps against 51; now pending); 26 passed; every own check passed (sorter wirelength 0 nets; loadless 0; hold buffers 5916; clock power 12.8 mW); equivalence-final EQUIVALENT; wire 744980 um; runs/signoff-13.rst

@@ -10,29 +10,27 @@ ASAP7 block at 1.0667 GHz (0.9375 ns) with seven SRAM macros, built at
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run `signoff-10` (commit a151c50), drawn by `make picture`
-(`scripts/layout_image.tcl`) from the final DEF. The four KV banks form a
-spine of two columns flush with the north edge, 28 um from the west edge,
-with the query RAMs at the west edge and the sketch RAM in the north-east
-corner. The sorter, the estimator and PV stand in fenced regions east of the
-spine. `doc/placement_units.png` shows where each unit's cells are placed,
-with a legend and the fences (`make placement-picture`).
+The routed layout of run `signoff-13` (commit 5dbbdf5), drawn by `make
+picture` (`scripts/layout_image.tcl`) from the final DEF, with the outlines
+of the three placement fences. The four KV banks form a spine of two
+columns flush with the north edge, 28 um from the west edge, with the query
+RAMs at the west edge and the sketch RAM in the north-east corner. The
+sorter, the estimator and PV are placed in fenced regions east of the
+spine; the fences are taken away before the clock tree is built.
+`doc/placement_units.png` shows where each unit's cells are placed, with a
+legend and the fences (`make placement-picture`).
 
-**Status: release 1.2, not signed off.** Release 1.2 is revision 2 of the
-design, an ECO on release 1.1's routed layout that adds `CTRL.in_order`
-(the Ulva-TKA interface, section Registers); its release commit is named in
-the release table below. Run `signoff-12`, a `make signoff` from a clean
-clone of commit b01dabd, rebuilt release 1.1's layout from the frozen
-sources and revision 2's on top of it, and gave SIGNOFF PASS on both
-sign-off configurations (release 1.1: 27 passed; revision 2: 28 passed,
-with its own ECO goals met: 0 cells moved, 76 added, 213 nets rerouted).
-Under the release bars (`signoff run --release`) revision 2 gave SIGNOFF
-PASS (`release-6`, 29 passed). The sorter wirelength check, one of the
-project's own checks, fails on 6 of 5,435 nets (worst 2.09) in both
-layouts, so the block is not signed off; the item stays in
-`signoff/pending` (`runs/closure-2.rst`). The RTL and the testbench are
-frozen as released; revision 2's changes are patches in `eco/` that `make`
-applies to copies (`runs/eco1-1.rst`, `runs/eco1-2.rst`).
+**Status: release 1.3, not signed off.** Release 1.3 is revision 2 of the
+design (`CTRL.in_order`, the Ulva-TKA interface, section Registers) laid
+out anew from `rtl/` with the outline, pins and power grid of release 1.2.
+Run `signoff-13`, a `make signoff` and `make handoff` from a clean clone of
+commit 5dbbdf5, gave SIGNOFF FAIL on one item only: this layout's own goal
+of at most 51 ps of clock skew at SS, read as 57.4 ps (release 1.2: 116 ps).
+That goal stands in `signoff/pending`. The other 26 checks of the sign-off
+command passed, and every one of the project's own checks passed,
+the sorter wirelength included (0 of 5,337 nets above 1.3). Under the
+release bars (`signoff run --release`, run `release-8`) the verdict is
+not yet known: that run had not ended when this README was written.
 
 ## Releases
 
@@ -40,95 +38,83 @@ applies to copies (`runs/eco1-1.rst`, `runs/eco1-2.rst`).
 |---|---|---|
 | 1.0 | acaff7c | First layout through the whole sign-off (SIGNOFF PASS, run `release-2`). The sorter wirelength was pending with 39 nets above 1.3. |
 | 1.1 | ad01d4f (its layout inputs are those of a151c50, built in run `signoff-10`) | The KV spine moved 28 um from the west edge, with fences for the sorter, the estimator and PV, so that no macro separates sorter pins; sorter padding and same-row pairs; a hold ECO on the routed layout against ideal input edges; every macro supply pin joined; a workload IR report in the flow; BUFx6f clock roots and sized result port clocking. |
-| 1.2 | 92f8419 (its layout inputs are those of b01dabd, built in run `signoff-12`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 36 swapped to SLVT in place, none moved, and only the 213 nets that the patch touches routed again. Release 1.1's layout and figures are unchanged. An earlier release commit, de63e9a, had a route that moved six more nets and missed the plan (run `signoff-11`). |
+| 1.2 | 92f8419 (its layout inputs are those of b01dabd, built in run `signoff-12`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 36 swapped to SLVT in place, none moved, and only the 213 nets that the patch touches routed again. |
+| 1.3 | not yet made (its layout inputs are those of 5dbbdf5, built in run `signoff-13`) | Revision 2 in `rtl/` and `tb/`, laid out anew: the clock tree built among unfenced registers, with buffers ahead of early macro clock pins and without the result port clocking; the tie cells that the scan swap left without a load removed; a stage that moves a cell of each sorter net over 1.3 on the routed layout. The abstract is byte for byte release 1.2's. |
 
-Each release builds from a clean checkout of its commit with `make signoff`
-and `make handoff`. Release 1.0 was rebuilt that way from acaff7c (run
-`release-2`), release 1.1's layout from a151c50 (run `signoff-10`), and
-release 1.2's from b01dabd (run `signoff-12`). Each release commit
-changes only documents and records over the commit that was run.
+Each release builds from a clean checkout of the commit named for its
+layout inputs with `make signoff` and `make handoff`: release 1.0 was
+rebuilt that way from acaff7c (run `release-2`), release 1.1 from a151c50
+(run `signoff-10`), release 1.2 from b01dabd (run `signoff-12`) and release
+1.3 from 5dbbdf5 (run `signoff-13`). Each release commit changes only
+documents and records over the commit that was run.
 
 ## Targets and results
 
-Figures from run `signoff-12` (commit b01dabd): the whole sign-off of
-both configurations, the project's own checks on both layouts, `make
-handoff` and the bench on the RTL of each revision. Release 1.1's figures
-are those of `signoff-10`, which `signoff-11` and `signoff-12` repeated to
-the digit.
+Figures from run `signoff-13` (commit 5dbbdf5): the whole sign-off, the
+project's own checks, the equivalence proof of the final netlist, `make
+handoff` and the bench. Release 1.2's figures are those of `signoff-12`.
 
-| Target | Specification | Release 1.1 | Revision 2 (release 1.2) |
+| Target | Specification or goal | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Core clock, setup at SS, both modes | 0.9375 ns, 28 ps uncertainty, 5% derate | +13.6 ps | +14.1 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +2.5 ps | +2.6 ps |
-| Hold at FF in the hand-off views, no port drive | at least 0 | +2.6 ps at FF, +8.7 ps at TT | +2.0 ps at FF, +8.7 ps at TT |
-| Sustained throughput with bank conflicts | at most 280 cycles a group | 256 (bench `workload`) | 256, and 256 with `in_order` set (`in_order_workload`); 256.05 on the slowest rank mix found (`in_order_worst`) |
-| Throughput without conflicts | 256 cycles a group | 256 (bench `conflict_free`) | 256 |
-| Window load | 1,056 cycles | 1,056 (bench `workload`) | 1,056 |
-| Ranking after the last sketch read | at most 14 cycles | 12 at W = 4 (RTL assertion in every run) | 12 |
-| Merge loop | 4 cycles | 4 (RTL assertion in every run) | 4 |
-| Port registers against the mean clock arrival | ASAP7: 5% or 30 ps | within 38.7 ps (46.9 ps allowed) | within 38.3 ps |
-| Clock skew at SS, clock slew | slew 60 ps at TT | 116 ps, 26 ps (sign-off); per branch in the specification, section Clock structure | 116 ps, 26 ps |
-| Static IR drop at SS, per rail | 2% (12.6 mV) | 1.84% (11.6 mV), estimate (typical macro views and stated macro powers); the flow's own report: 10.7 mV on VDD, 8.8 mV on VSS | 1.84% (11.6 mV), estimate |
-| SLVT share of cells | at most 28% | 5.0% (own check) | 5.1% |
-| Standard-cell idle power at TT | at most 15% of full load | 5.1%: 1.97 of 38.6 mW; clock network 14.0 mW at full load (own check) | 5.1%: 1.98 of 38.6 mW |
-| Sorter nets against their Steiner length | each at most 1.3 | **missed**: 6 of 5,435 nets above 1.3, worst 2.09, aggregate 1.012 (own check, pending); no sorter net has pins on both sides of a macro | **missed**, the same 6 nets (no sorter net is touched) |
-| Utilization | 46% at the floorplan | 46.0% at the floorplan, 48.9% final | 48.9% |
+| Core clock, setup at SS, both modes | 0.9375 ns, 28 ps uncertainty, 5% derate; goal at least +13.6 ps | +14.1 ps | +33.4 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +2.6 ps | +9.1 ps |
+| Hold at FF in the hand-off views, no port drive | at least 0 | +2.0 ps at FF, +8.7 ps at TT | +9.1 ps at FF, +15.5 ps at TT |
+| Sustained throughput with bank conflicts | at most 280 cycles a group | 256, and 256 with `in_order` set | 256 (bench `workload`), 256 with `in_order` set (`in_order_workload`) |
+| Throughput without conflicts | 256 cycles a group | 256 | 256 (bench `conflict_free`) |
+| Window load | 1,056 cycles | 1,056 | 1,056 (bench `workload`) |
+| Ranking after the last sketch read | at most 14 cycles | 12 at W = 4 | 12 (RTL assertion in every run) |
+| Merge loop | 4 cycles | 4 | 4 (RTL assertion in every run) |
+| Port registers against the mean clock arrival | ASAP7: 5% or 30 ps | within 38.3 ps (46.9 ps allowed) | within 18.1 ps |
+| Clock skew at SS | goal at most 51 ps (release 1.0's) | 116 ps | **missed**: 57.4 ps (pending) |
+| Clock slew | 60 ps at TT; largest register slew near 43 ps | 26 ps; 88.7 ps (tree builder, SS) | 22.1 ps; 44.2 ps (tree builder, SS) |
+| Branch means at SS | goal within 28 ps | within 28.1 ps | within 14.5 ps (specification, section Clock structure) |
+| Static IR drop at SS, per rail | 2% (12.6 mV) | 1.84% (11.6 mV), estimate | 1.84% (11.6 mV) on VDD, 1.49% on VSS, estimate (typical macro views and stated macro powers) |
+| SLVT share of cells | at most 28% | 5.1% | 6.0% (own check) |
+| Standard-cell idle power at TT | at most 15% of full load | 5.1% | 5.3%: 1.98 of 37.3 mW (own check) |
+| Clock network power at TT, full load | goal at most 14.0 mW | 14.0 mW | 12.8 mW (own check) |
+| Sorter nets against their Steiner length | each at most 1.3 | **missed**: 6 of 5,435 | 0 of 5,337, worst 1.29 (own check), after the sorter-net stage moved a cell of each of 4 nets |
+| Wire length | goal at most 778,855 um | 780,856 um | 744,980 um |
+| Hold buffers | goal at most 6,984 | 6,984 | 5,916 (own check) |
+| Cells without a load | none | 2,122 tie cells | 0 (own check; 584 unused second outputs of full adders in use are listed) |
+| Utilization | 46% at the floorplan | 48.9% final | 45.7% at the floorplan, 48.2% final |
 | Outline | 1.2:1, die fixed at RTL freeze | die 261.792 x 218.160 um (57,113 um2) | unchanged |
 | Macro area | at least 13,196 um2 | 13,196 um2 | unchanged |
-| Cells | about 50,000, ceiling 100,000 | 64,615 synthesized, 83,511 (6,984 hold buffers) placed with scan, tree, hold buffers, taps | 83,559 placed: 76 added, 28 removed, 36 swapped to SLVT, 0 moved (the patched RTL synthesizes to 63,812, the equivalence reference) |
-| ECO plan (revision 2's own goals) | | | cells moved 0 of at most 0, cells added 76 of at most 76, nets rerouted 213 of at most 213 |
-| Frozen against release 1.1's routed layout | ports, pins, pin order, outline, clock tree, placement | | passed, with the new register and the 28 removed gates excepted |
-| DRC, LVS, router markers | clean | 0 judged markers in the deck's 119 sampled windows, clean, 0 | the same |
-| Equivalence of the final netlist | | with the RTL (sign-off and own proof) | with the patched RTL and its synthesis (sign-off), own proof (`make eco1-equivalence`) passed |
-| Scan | 16 chains, shift at 200 MHz | 82 and 15 x 1,126 or 1,127 flops, shift simulation passes (own check) | chain 14 holds the new register, 1,127 flops; shift simulation passes |
-| Power at SS, workload | | 102.3 mW, 69.4 mW of it the macros (estimate) | 102.3 mW (estimate) |
+| Cells | about 50,000, ceiling 100,000 | 83,559 placed | 63,812 synthesized, 78,820 placed with scan, tree, hold buffers and taps |
+| DRC, LVS, router markers | clean | 0 judged markers in 119 sampled windows, clean, 0 | the same |
+| Equivalence of the final netlist | | sign-off, own proof | sign-off, own proof (`make equivalence-final`) EQUIVALENT |
+| Scan | 16 chains, shift at 200 MHz | 82 and 15 x 1,126 or 1,127 flops | 82 and 15 x 1,126 or 1,127 flops, shift simulation passes (own check) |
+| Power at SS, workload | | 102.3 mW (estimate) | 101.4 mW, 69.5 mW of it the macros (estimate) |
 
-The thinnest margins are hold at FF (+2.5 ps in the sign-off, after the
-hold ECO's 3 ps target, and +2.0 ps in revision 2's hand-off views) and
-setup at SS (+13.6 and +14.1 ps). Revision 2's worst slew at SS is a new
-gate's input at 285 ps against the 320 ps limit.
+The thinnest margins are hold at FF (+9.1 ps) and the IR drop (1.0 mV
+left on VDD).
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review (with the review of
-the new floorplan, D13 to D19, and of revision 2's change, D20 to D23); the
-reference model and its format check; the RTL of all six units, frozen at
-commit 84035d6, and revision 2's RTL patch; the testbench (twelve runs,
-bit-exact against the model) and revision 2's bench patch (nine more runs,
-with `CTRL` and `ID`, the in-order workload, one-bank, toggle, reset and
-worst-case runs), coverage and mutants on both revisions; constraints by
-mode; synthesis, floorplan, power grid, scan, clock tree, routing, the hold
-ECO and GDS; revision 2's functional ECO on release 1.1's routed database
-(`make eco1-gds`), frozen against it and within its own plan (0 cells moved,
-76 added, 213 nets rerouted), with its final netlist proved equal
-to the patched RTL; equivalence of the placed and the final netlist with
-the RTL; the floorplan in which no macro separates sorter pins (`make
-sorter-spread`: 0 of 5,258 nets); the macro supply pins, all joined, and the
-flow's own drop report with the workload's activity and the specified macro
-powers; hold at every input port without the assumed driver, in the block
-and in the hand-off views; the clock network at 14.0 mW at TT (release 1.0:
-14.7 mW); five of the six own checks on both layouts; the hand-off views of
-both revisions (`make handoff`); the integration notes
-(`doc/integration.rst`), which say what revision 2 changes for the chip.
+release 1.3's layout plan, D24 to D28); the reference model and its format
+check; the RTL of all six units with revision 2 folded in, and the
+testbench (the design's twelve runs and nine more, bit-exact against the
+model), coverage and mutants on them; constraints by mode; synthesis,
+floorplan, power grid, scan (without loadless tie cells), clock tree among
+unfenced registers, routing, the hold ECO, the sorter-net stage and GDS;
+equivalence of the placed and the final netlist with the RTL; every own
+check, the sorter wirelength included; the hand-off views, with an
+abstract equal to release 1.2's; the integration notes
+(`doc/integration.rst`), which say what chip integration takes again.
 
 Open:
 
-- Sorter wirelength, net by net: 6 nets above 1.3 (pending), down from 39.
-  They are nets of under 1.4 um between cells that the legalizer stacks in
-  neighbouring rows, reached through an M3 jog between access points that
-  lie further apart than the pin centres. Padding, a reroute and moving
-  two-pin loads into their driver's row were tried (`runs/closure-2.rst`).
-- The unit branches arrive up to 28.1 ps apart at SS (release 1.0: 28 ps),
-  0.1 ps more. The clock skew of 116 ps at SS (release 1.0: 51 ps) comes
-  from the fences of release 1.1, which keep every clock buffer and
-  synthesis clock gate out of the PV, sorter and estimator regions; a trial
-  tree built with the fences taken away after placement gave 36 ps
-  (`runs/eco1-1.rst`). It is not applied, since release 1.1's layout is
-  frozen. Hold buffers rose from 6,346 to 6,984, and the wire length
-  from 631,792 to 778,855 um, with the spine moved west.
-- Global route ends with 5 to 14 gcell edges above the capacity that it
-  keeps for detailed routing, all with free tracks (GRT-9010); the
-  detailed router leaves no violation.
+- Clock skew at SS: 57.4 ps against this layout's goal of 51 ps
+  (`signoff/pending`, `runs/signoff-13.rst`). The registers alone span it:
+  the estimator's control registers at the south end of its former fence
+  and the registers of synthesis clock gates without a buffer arrive first
+  (345 ps), QK's row registers in the KV channel last (402 ps), which also
+  puts QK's branch skew at 50.4 ps. Two layouts were signed off, at 52.0 ps
+  without the macro clock buffers (`runs/tree-1.rst`) and at 57.4 ps with
+  them; no third attempt has been made.
+- Global route ends with 20 gcell edges above the capacity that it keeps
+  for detailed routing, all with free tracks (GRT-9010); the detailed
+  router leaves no violation.
 - A window load whose sketch rows arrive while a group is being ranked takes
   up to 1,067 cycles, because the sketch macro's port is busy one cycle in
   four. The bench's 1,056 is measured with the engine idle.
@@ -138,19 +124,17 @@ Open:
   timing model writer drops. Each corner's hand-off SDC is right at that
   corner only.
 - DRC is judged on samples: the sign-off command's deck runs on 119 of the
-  die's 594 windows in a run, and 15 rules that stock blocks also break
-  (113,747 markers in signoff-10) are not judged.
+  die's 594 windows in a run, and 14 rules that stock blocks also break
+  (109,545 markers in signoff-13) are not judged.
 - The sign-off command's equivalence check leaves 40 compare points (the
   estimator's score registers) to random cycles. The project's own proof of
-  the final netlist (`make equivalence-final`) proved them in signoff-10.
-- Under the release bars (`signoff run --release`) the sign-off command
-  gave SIGNOFF PASS on revision 2's layout of signoff-12 (`release-6`, 29
-  passed) and SIGNOFF PASS (28 passed) on release 1.1's (`release-7`), since it does not
-  judge the project's own checks (`runs/release-6.rst`).
-- The ECO stage holds every other net's wires fixed while it routes the
-  patch, so a new cell that lands under them must move: one cell moved in
-  each run so far, and the stage stops after ten rounds. The patch is the
-  same in every run since its hash seed was fixed (`runs/eco1-2.rst`).
+  the final netlist (`make equivalence-final`) proved them in signoff-13.
+- The loadless check passes an unused second output of a cell whose other
+  output is used: 584 carry outputs of full adders that synthesis uses for
+  their sum alone. A strict reading, in which any output without a load
+  fails, would fail on them.
+- The sorter-net stage is 836 lines, and its refill may put a different
+  filler or decap cell where it took one out.
 
 ## Building and testing
 
@@ -160,7 +144,7 @@ The test command, which continuous integration runs, is:
 
 It checks the number formats of the reference model, that the committed test
 cases are current, the lock, design, bench, coverage and mutants through the
-sign-off command (for revision 2 as well, on the patched copies), and the flow through placement with its equivalence proof,
+sign-off command, and the flow through placement with its equivalence proof,
 early sign-off and floorplan check. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
@@ -168,23 +152,26 @@ whole sign-off, then the project's own checks (`own-*` targets) and the
 equivalence proof of the final netlist against the RTL
 (`equivalence-final`), and `make handoff` then writes the hand-off views to
 `build/flow/handoff/`. Other targets: `synth`, `floorplan`, `place`, `cts`,
-`route`, `eco` (the hold repair on the routed layout), `final`, `gds`,
-`picture`, `placement-picture`, `sorter-spread`, `clock-report`,
-`equivalence` (the placed netlist), `early`, `check-floorplan`. Revision 2:
-`eco1-sources` (the patches in `eco/` applied to copies), `eco1-synth`,
-`eco1-patch` (the patch against release 1.1's routed netlist), `eco1`
-(the patch on the routed database), `eco1-final`, `eco1-gds`,
-`eco1-equivalence` and `eco1-handoff`; `make signoff` and `make handoff`
-run them too. `eco1-probe` shows the ECO stage's route checks failing on a
-damaged copy of its routed layout, and `handoff-compare` compares revision
-2's hand-off views with release 1.1's. Results go to `build/` (revision 2's to `build/eco1/`).
+`grt`, `route`, `eco` (the hold repair on the routed layout), `sorter` (the
+sorter-net stage on the repaired layout), `final`, `gds`, `picture`,
+`placement-picture`, `sorter-spread`, `clock-report`, `equivalence` (the
+placed netlist), `early`, `check-floorplan`. `sorter-probe` and
+`own-loadless-probe` show the sorter-net stage's checks and the loadless
+check failing on a damaged copy of their input, and `make handoff-compare
+REFERENCE=folder` compares the hand-off views with those of an earlier
+release's build folder. Results go to `build/`.
+
+To rebuild an earlier release, check out the commit that the release table
+names for its layout inputs into a clean folder and run `make signoff` and
+`make handoff` there. Release 1.2's revision 2 layout comes from its own
+`eco1-*` targets, which `make signoff` at that commit runs; that commit
+also needs `patch` and the z3 SMT solver, as its README says.
 
 The project needs the `signoff` command, which is the sign-off of record
 (only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
-platform in `$FLOW_HOME`, OpenROAD, Verilator, Yosys, Python 3, `patch`
-and the z3 SMT solver (for the ECO's proofs). The tools
-that run synthesis, layout, simulation and equivalence, with their versions,
-are in [tools/README.rst](tools/README.rst).
+platform in `$FLOW_HOME`, OpenROAD, Verilator, Yosys and Python 3. The
+tools that run synthesis, layout, simulation and equivalence, with their
+versions, are in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
