@@ -161,3 +161,19 @@ Hand-off
    TT SDC: 1668 of 1670 port delays moved, by at most 23.1 ps
    FF SDC: 1668 of 1670 port delays moved, by at most 17.2 ps
    FF session: setup +233.7 -> +251.3 ps, hold +2.0 -> +9.1 ps
+
+Probes
+------
+
+``make sorter-probe`` on trial C's repaired layout (``runs/tree-1.rst``,
+the same sorter nets as this run) gave one held net a different wire as the
+fill went back, and the stage stopped on it::
+
+   probe: gave held net _000001_ a different wire
+   [ERROR FLW-1016] Sorter nets: 1 other nets changed their wires: _000001_
+   probe: the stage stopped on the changed net _000001_ as it should
+
+``make own-loadless-probe`` on this run's final netlist::
+
+   FAIL  loadless outputs: 1 cells with no output in use; 584 unused outputs of cells in use; 83641 standard-cell output pins in 78828 instances
+   PASS  loadless probe: the check fails and names the added tie cell
