@@ -53,3 +53,4 @@ tree-1 B,2026-12-24,working tree,clock tree,,,,,,,,A with the ties removed: the 
 tree-1 C,2026-12-24,working tree (flow of 21722db),final (flow),0.0272,0.0,0.0093,20,0,,78827,B with buffers ahead of early macro clock pins and no result port clocking: sinks 362.9 to 408.5 ps at the tree stage; sorter-net stage moved 4 of 4 nets; own loadless; hold buffers 5916; wirelength 0 nets; runs/tree-1.rst
 signoff-13 stopped,2026-12-24,21722db,sign-off,,,,,,,,make signoff from a clean clone: the sign-off's netlist reader refused the final netlist (delay buffers and their nets shared names macro_clock_delay_0 to 5); stopped; fixed in 5dbbdf5
 signoff-13,2026-12-24,5dbbdf5,sign-off,0.0334,0.0,0.0091,20,0,13126,78820,make signoff from a clean clone with --record: SIGNOFF FAIL on goals only (clock_skew_ns 57.4 ps against 51; now pending); 26 passed; every own check passed (sorter wirelength 0 nets; loadless 0; hold buffers 5916; clock power 12.8 mW); equivalence-final EQUIVALENT; wire 744980 um; runs/signoff-13.rst
+release-8,2026-12-24,5dbbdf5,sign-off --release,0.0334,0.0,0.0091,20,0,13126,78820,signoff-13's layout under the release bars: SIGNOFF FAIL on goals only (clock_skew_ns 57.4 ps against 51); 27 passed; record 29 of 29

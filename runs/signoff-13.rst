@@ -44,8 +44,16 @@ EQUIVALENT (exit 0)::
 
 The one miss is the clock skew goal, and it is listed in
 ``signoff/pending``. The lock check is not applicable in a clone outside
-the project's shared folder. ``signoff run --release`` on this layout is
-run release-8.
+the project's shared folder. ``signoff run --release`` on this layout, from the clone with the record
+that this run wrote (run release-8), gave::
+
+   PASS  record       29 of 29 items passed, 0 s
+   FAIL  goals        9 of 10 items passed, 0 s
+         fail clock_skew_ns: 0.05737 (at most 0.051)
+   SIGNOFF FAIL ulva_tka (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Both runs were made before the goal was listed in ``signoff/pending``; the
+release bars allow nothing open in any case.
 
 Figures against release 1.2
 ---------------------------

@@ -29,8 +29,9 @@ of at most 51 ps of clock skew at SS, read as 57.4 ps (release 1.2: 116 ps).
 That goal stands in `signoff/pending`. The other 26 checks of the sign-off
 command passed, and every one of the project's own checks passed,
 the sorter wirelength included (0 of 5,337 nets above 1.3). Under the
-release bars (`signoff run --release`, run `release-8`) the verdict is
-not yet known: that run had not ended when this README was written.
+release bars (`signoff run --release`, run `release-8`, on the same
+layout) the verdict is SIGNOFF FAIL on the same goal alone (27 passed, the
+record check's 29 figures within their bounds).
 
 ## Releases
 
