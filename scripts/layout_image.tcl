@@ -15,16 +15,26 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64} {
 puts "Reading $::env(LAYOUT_DEF)"
 read_def $::env(LAYOUT_DEF)
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set edge [expr {round(1.2 * $dbu)}]
+
+# Draw a box as four edges just inside it
+proc draw_frame {wire layer left bottom right top} {
+    global edge
+    odb::dbSBox_create $wire $layer $left $bottom $right [expr {$bottom + $edge}] STRIPE
+    odb::dbSBox_create $wire $layer $left [expr {$top - $edge}] $right $top STRIPE
+    odb::dbSBox_create $wire $layer $left $bottom [expr {$left + $edge}] $top STRIPE
+    odb::dbSBox_create $wire $layer [expr {$right - $edge}] $bottom $right $top STRIPE
+}
+
 # Outline the unit fences, which the flow takes away before the clock tree
 # is built, with the boxes of the flow settings. The outlines are drawn on
 # the Pad layer, which the block does not use, in this session only.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set layer [[ord::get_db_tech] findLayer Pad]
-set outline [odb::dbNet_create $block fence_outline]
-$outline setSpecial
-set wire [odb::dbSWire_create $outline ROUTED]
-set edge [expr {round(1.2 * $dbu)}]
+set fence_net [odb::dbNet_create $block fence_outline]
+$fence_net setSpecial
+set fence_wire [odb::dbSWire_create $fence_net ROUTED]
 set fences 0
 set settings [open $::env(FLOW_CONFIG)]
 foreach line [split [read $settings] \n] {
@@ -32,10 +42,7 @@ foreach line [split [read $settings] \n] {
         continue
     }
     foreach {left bottom right top} [lmap value $boxes {expr {round($value * $dbu)}}] {
-        odb::dbSBox_create $wire $layer $left $bottom $right [expr {$bottom + $edge}] STRIPE
-        odb::dbSBox_create $wire $layer $left [expr {$top - $edge}] $right $top STRIPE
-        odb::dbSBox_create $wire $layer $left $bottom [expr {$left + $edge}] $top STRIPE
-        odb::dbSBox_create $wire $layer [expr {$right - $edge}] $bottom $right $top STRIPE
+        draw_frame $fence_wire [$tech findLayer Pad] $left $bottom $right $top
     }
     incr fences
 }
@@ -44,11 +51,36 @@ if {$fences != 3} {
     error "expected the three fence boxes in $::env(FLOW_CONFIG), found $fences"
 }
 
-# Draw the routed layout without the supply mesh above M7, which would
-# hide the signal wires
-set hidden {}
-foreach layer {M8 M9 V7 V8} {
-    lappend hidden -display_option [list Layers/$layer false]
+# Outline every macro on M6, above the fill of their M4 obstructions. The
+# banks of a column abut, and without a frame they read as one macro.
+set macro_net [odb::dbNet_create $block macro_outline]
+$macro_net setSpecial
+set macro_wire [odb::dbSWire_create $macro_net ROUTED]
+set macros 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        draw_frame $macro_wire [$tech findLayer M6] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr macros
+    }
 }
-save_image -width $::env(IMAGE_WIDTH) {*}$hidden $::env(IMAGE)
+if {$macros != 7} {
+    error "expected seven macros in $::env(LAYOUT_DEF), found $macros"
+}
+
+# Draw the placed cells, the macros and the outlines without routing or
+# supply, which would cover them at this size. The detailed view must be on,
+# or cells a pixel wide or less are left out.
+set options {}
+foreach {control visible} {
+    "Nets/Power" false
+    "Nets/Ground" false
+    "Shape Types/Routing/*" false
+    "Instances/Physical/*" false
+    "Misc/Instances/Names" false
+    "Misc/Detailed view" true
+} {
+    lappend options -display_option [list $control $visible]
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
 puts "Wrote $::env(IMAGE)"
