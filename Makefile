@@ -27,9 +27,11 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/scan.tcl flow/floorpl
 	flow/taps.tcl flow/pdn.tcl flow/export.tcl
 PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/clock_gates.tcl flow/stitch.tcl flow/resize.tcl flow/padding.tcl flow/place.tcl \
 	flow/export.tcl
-CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/pre_cts.tcl flow/padding.tcl flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
+CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/pre_cts.tcl flow/padding.tcl flow/clock_balance.tcl flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
 GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/grt.tcl flow/export.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/export.tcl
+CLOCK_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/wire_shapes.tcl flow/clock_balance.tcl flow/clock_eco.tcl \
+	flow/export.tcl $(CONSTRAINTS)
 ECO_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/eco.tcl flow/export.tcl $(CONSTRAINTS)
 SORTER_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/wire_shapes.tcl flow/sorter_nets.tcl \
 	scripts/own/wirelength.py scripts/own/layout.py scripts/own/netlist.py $(CONSTRAINTS)
@@ -53,7 +55,7 @@ corner_libraries = $(foreach vt,LVT SLVT RVT,$(foreach file,AO_$(vt)_$(1)_nldm_2
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(file))) \
 	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-.PHONY: all test ci synth floorplan place cts grt route eco sorter final gds handoff signoff clock-report picture equivalence \
+.PHONY: all test ci synth floorplan place cts grt route clock eco sorter final gds handoff signoff clock-report picture equivalence \
 	equivalence-final early check-floorplan placement-picture sorter-spread clean FORCE
 
 all: place
@@ -70,6 +72,7 @@ place: $(BUILD_DIR)/placed.def
 cts: $(BUILD_DIR)/cts.def
 grt: $(BUILD_DIR)/grt.def
 route: $(BUILD_DIR)/routed.def
+clock: $(BUILD_DIR)/clock.def
 eco: $(BUILD_DIR)/eco.def
 sorter: $(BUILD_DIR)/sorter.def
 final: $(BUILD_DIR)/final.def
@@ -97,6 +100,7 @@ $(eval $(call input_hash,place,$(PLACE_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,cts,$(CTS_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,grt,$(GRT_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,route,$(ROUTE_SCRIPTS) $(STAMPS)/layout.command))
+$(eval $(call input_hash,clock,$(CLOCK_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,eco,$(ECO_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,sorter,$(SORTER_SCRIPTS) $(STAMPS)/layout.command))
 $(eval $(call input_hash,final,$(FINAL_SCRIPTS) $(STAMPS)/layout.command))
@@ -152,10 +156,19 @@ $(BUILD_DIR)/routed.def: $(BUILD_DIR)/grt.def $(STAMPS)/route.hash
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call export_layout,$(RESULTS)/5_route.odb,$@,$(BUILD_DIR)/routed.v) > $(BUILD_DIR)/routed_export.log 2>&1
 
+# Clock leaves balanced on the routed layout: buffers resized where sinks
+# lie outside the skew window, and only their clock nets routed again
+$(BUILD_DIR)/clock.def: $(BUILD_DIR)/routed.def $(STAMPS)/clock.hash
+	@echo "Balancing the clock leaves on the routed layout"
+	rm -f $(RESULTS)/5_4_clock.odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_4_clock
+	$(call export_layout,$(RESULTS)/5_4_clock.odb,$@,$(BUILD_DIR)/clock.v) > $(BUILD_DIR)/clock_export.log 2>&1
+	cat $(REPORTS)/5_4_clock.rpt
+
 # Hold repair on the routed layout, against ideal input edges, with the
-# changed nets routed again. It starts from the routed and filled database
-# each time, and its result replaces the copy that the final stage reads.
-$(BUILD_DIR)/eco.def: $(BUILD_DIR)/routed.def $(STAMPS)/eco.hash
+# changed nets routed again. It starts from the clock stage's database each
+# time, and its result replaces the copy that the final stage reads.
+$(BUILD_DIR)/eco.def: $(BUILD_DIR)/clock.def $(STAMPS)/eco.hash
 	@echo "Repairing hold on the routed layout"
 	rm -f $(RESULTS)/5_4_eco.odb
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

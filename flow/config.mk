@@ -99,6 +99,25 @@ export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export MACRO_CLOCK_EARLY = 10
 export MACRO_CLOCK_BUFFERS = 4
 
+# Register leaves balanced after the tree is built, to a window in ps
+export CLOCK_TREE_WINDOW = 38
+
+# Clock skew ECO on the routed layout: the window in ps that the register
+# sinks must fit at SS on the flow's extraction, the largest sink slew and
+# the setup that it may leave, in ps, and the longest net in um that a
+# resized buffer may have, since its nets are routed again
+export CLOCK_ECO_WINDOW = 40
+export CLOCK_ECO_SLEW = 44
+export CLOCK_ECO_SETUP_FLOOR = 20
+export CLOCK_ECO_STEPS = 150
+export CLOCK_ECO_NET_LIMIT = 50
+export CLOCK_ECO_ROUNDS = 2
+
+# Delay buffer for a leaf whose sinks all arrive before the window, and the
+# room in ps that its latest sink must keep below the window's end
+export CLOCK_ECO_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CLOCK_ECO_DELAY_ROOM = 25
+
 # Repair margins, in ps
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10

@@ -73,6 +73,15 @@ for {set round 0} {$round < $::env(MACRO_CLOCK_BUFFERS)} {incr round} {
     }
 }
 utl::info FLW 988 "Added $added buffers ahead of early macro clock pins."
+
+# Balance the register leaves on the placement estimate. Both corners are
+# loaded here, so a sink's arrival lies midway between its early arrival at
+# FF and its late one at SS.
+source $::env(ULVA_FLOW_DIR)/clock_balance.tcl
+estimate_parasitics -placement
+set setup [worst_slack -max]
+balance_clock_leaves [clock_balance_sinks] $::env(CLOCK_TREE_WINDOW) $::env(CLOCK_ECO_SLEW) [expr {$setup - 10.0}] \
+    $::env(CLOCK_ECO_STEPS) 0 "Clock tree"
 detailed_placement
 
 # Repair setup and hold on the tree, then legalize the new cells

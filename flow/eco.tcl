@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 # Load the routed layout at both corners
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/5_4_clock.odb
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
