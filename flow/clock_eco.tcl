@@ -82,7 +82,7 @@ for {set round 1} {$round <= $::env(CLOCK_ECO_ROUNDS)} {incr round} {
             [clock_balance_length $leaf Y] > $::env(CLOCK_ECO_NET_LIMIT)} {
             continue
         }
-        set name "clock_leaf_delay_[llength $delayed]"
+        set name "clock_leaf_delay_[expr {[llength $added] + [llength $delayed]}]"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ECO_DELAY_BUFFER)] $name]
         set net [odb::dbNet_create $block "${name}_out"]
         $net setSigType CLOCK
