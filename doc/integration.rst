@@ -5,12 +5,38 @@ Ulva-TKA integration
 SRAM macros, its power grid up to M9 and its clock trees inside. You place it
 as a hard macro and connect three streams, an APB port, two clocks, two
 resets, the scan ports and the supplies. The views and figures in this guide
-are those of release 1.3, from run signoff-13, a build of commit 5dbbdf5
+are those of release 1.4, from run signoff-14, a build of commit 70f5c9b
 from a clean checkout, in which the sign-off command gave SIGNOFF PASS and
-every one of the project's own checks passed. Release 1.3 carries revision 2
+every one of the project's own checks passed. Release 1.4 carries revision 2
 of the design (the Ulva-TKA interface, section Revisions). The figures that
 a later layout can change are collected under `Figures for integration`_,
 each with the run that produced it.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's design and floorplan laid out again, with
+the clock leaves balanced after the tree is built and again on the routed
+layout (the specification, section Clock structure). The skew at SS fell
+from 57.4 to 41.5 ps. Every cell's place and every wire can differ from
+release 1.3's, so if you integrated release 1.3 you must take again:
+
+- The GDS, the netlist and the parasitics.
+- The timing views and constraints. The three Liberty models have the same
+  842 pins and 1,678 arcs as release 1.3's, with new tables (the block's
+  cell area rose by 43 um2). In the SDC files 1,668 of the 1,670 port
+  delays moved, by at most 1.0 ps at SS, 1.2 ps at TT and 0.8 ps at FF,
+  because the mean clock arrival at the port registers moved by about as
+  much.
+
+The register map and the function are release 1.3's, and ``ID`` still reads
+0x544B4102. The abstract (``ulva_tka.lef``) is byte for byte the same as
+release 1.3's (``make handoff-compare``), so the floorplan, the pins, the
+blockages and the supply connections of the chip need no change. The placement
+before the clock tree is release 1.3's, byte for byte, so the scan chains
+and their order are too. Hold in the hand-off sessions without the port
+drive is +8.0 ps at FF (release 1.3: +9.1 ps), +15.8 ps at TT and +27.2 ps
+at SS.
 
 Release 1.3
 -----------
@@ -46,7 +72,7 @@ Hand-off views
 ``build/flow/handoff/`` and the log of each session to
 ``build/flow/handoff_logs/``. It takes the parasitics from the sign-off
 extraction, so ``make signoff`` must run first. The views described here were
-written in signoff-13.
+written in signoff-14.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +386,7 @@ inverts its data. The chain lengths and the chains that invert are given under
 
 The project's scan shift simulation of the routed netlist, without cell
 delays and with a 5 ns clock, passed every bit through all 16 chains in
-signoff-13. Shift timing at 200 MHz rests on the sign-off of the shift mode.
+signoff-14. Shift timing at 200 MHz rests on the sign-off of the shift mode.
 Capture, with ``test_mode`` high and ``scan_en`` low, is neither a timed mode
 nor simulated, and no test patterns are part of the hand-off.
 
@@ -408,73 +434,73 @@ specified macro powers.
      - Value
      - Run
    * - Worst setup slack at SS, both modes
-     - +33.4 ps
-     - signoff-13, sign-off
+     - +38.7 ps
+     - signoff-14, sign-off
    * - Worst hold slack at FF, both modes
-     - +9.1 ps
-     - signoff-13, sign-off
+     - +7.3 ps
+     - signoff-14, sign-off
    * - Worst slack in the timing model sessions, without port drive
-     - setup +33.3 ps at SS, hold +9.1 ps at FF, +15.5 ps at TT and +27.6 ps
+     - setup +38.4 ps at SS, hold +8.0 ps at FF, +15.8 ps at TT and +27.2 ps
        at SS. The hold repair on the routed layout works against ideal
        input edges, so no input needs the assumed BUFx4 driver.
-     - signoff-13, hand-off
+     - signoff-14, hand-off
    * - ``clk`` insertion delay to all registers (mean), SS and FF
-     - 366 ps, 195 ps
-     - signoff-13, clock report
+     - 365 ps, 194 ps
+     - signoff-14, clock report
    * - ``pclk`` insertion delay to all registers (mean), SS and FF
-     - 104 ps, 54 ps
-     - signoff-13, clock report
+     - 105 ps, 55 ps
+     - signoff-14, clock report
    * - ``clk`` skew at SS
-     - 57.4 ps
-     - signoff-13, sign-off
+     - 41.5 ps
+     - signoff-14, sign-off
    * - Port registers against the mean clock arrival, SS
-     - within 18.1 ps
-     - signoff-13, sign-off
+     - within 20.7 ps
+     - signoff-14, sign-off
    * - Standard-cell power at SS, workload
-     - 32.0 mW (clock 10.1, registers 11.0, logic 10.8)
-     - signoff-13, sign-off
+     - 32.2 mW (clock 10.2, registers 11.1, logic 11.0)
+     - signoff-14, sign-off
    * - Macro power at SS, workload
      - 69.5 mW, estimate (from the kit's typical views and the specified
        macro powers)
-     - signoff-13, sign-off
+     - signoff-14, sign-off
    * - Block power at SS, workload
-     - 101.4 mW, estimate
-     - signoff-13, sign-off
+     - 101.7 mW, estimate
+     - signoff-14, sign-off
    * - Standard-cell power at TT, full load
-     - 37.3 mW (clock 12.8)
-     - signoff-13, own check
+     - 37.5 mW (clock 12.8)
+     - signoff-14, own check
    * - Standard-cell power at TT, idle
-     - 1.98 mW, 5.3% of full load (limit 15%)
-     - signoff-13, own check
+     - 1.99 mW, 5.3% of full load (limit 15%)
+     - signoff-14, own check
    * - Specified macro power for IR analysis
      - 8 mW for each of the four 256x256, 4 mW for the 64x256, 3 mW for
        each of the two 64x64, all estimates
      - specification
    * - Static drop at SS on ``VDD``
      - 11.6 mV (1.84%), estimate
-     - signoff-13, sign-off
+     - signoff-14, sign-off
    * - Static drop at SS on ``VSS``
      - 9.4 mV (1.49%), estimate
-     - signoff-13, sign-off
+     - signoff-14, sign-off
    * - Static drop left for the chip within the specification's limit
      - 1.0 mV (0.16%) on ``VDD``, 3.2 mV (0.51%) on ``VSS``, estimates
-     - from signoff-13
+     - from signoff-14
    * - Scan chain lengths
      - 82 flops in chain 0, 1,126 in chains 1, 3, 5, 7, 9, 11 and 13, and
        1,127 in chains 2, 4, 6, 8, 10, 12, 14 and 15
-     - signoff-13, own check
+     - signoff-14, own check
    * - Chains that invert their data
      - 2, 4, 6, 8, 10, 12, 14 and 15
-     - signoff-13, own check
+     - signoff-14, own check
    * - Cycles per group, workload with bank conflicts
      - 256
-     - signoff-13, testbench ``workload``
+     - signoff-14, testbench ``workload``
    * - Cycles per group without bank conflicts
      - 256
-     - signoff-13, testbench ``conflict_free``
+     - signoff-14, testbench ``conflict_free``
    * - Window load into an idle engine
      - 1,056 cycles
-     - signoff-13, testbench ``workload``
+     - signoff-14, testbench ``workload``
 
 What was not checked
 --------------------
@@ -487,7 +513,7 @@ that cross the block's edge are unchecked.
 
 The sign-off command's DRC runs its deck on a sample of 119 of the die's 594
 windows a run. On release 1.0's GDS the default draw and six more found no
-marker in the rules it judges; on the GDS of release 1.1 (signoff-10) and
-of release 1.3 (signoff-13) only the default draw ran. The windows that no draw reached have not been checked,
-and 14 rules that stock blocks also break (109,545 markers in signoff-13) are
-not judged.
+marker in the rules it judges. On release 1.4's GDS (signoff-14) the default
+draw and four more seeds covered 331 of the 594 windows and found no marker
+in a judged rule. The other 263 windows have not been checked, and 14 rules
+that stock blocks also break (109,843 markers in signoff-14) are not judged.

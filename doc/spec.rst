@@ -789,6 +789,45 @@ After the tree is built, the flow puts a buffer (BUFx4, RVT) ahead of each
 macro clock pin that arrives more than 10 ps before the mean of the core
 clock's registers, and repeats that up to four times.
 
+After that, the flow balances the register leaves twice. The tree stage
+times every register clock pin on the placement estimate, with the slow
+and the fast corner loaded, and resizes clock buffers one size at a time
+until the registers fit a 38 ps window: the buffers above a late register
+and the leaf buffer and its parent of an early one are each tried a size up
+and a size down, and the move that most reduces the time outside the
+window is kept while the registers' slew stays within 44 ps. The estimate
+does not foresee the routed tree well enough to stop there. On release
+1.3's tree, routing and extraction moved the estimator's branch 21.7 ps
+earlier and QK's 10.5 ps, so the estimator's control registers, mid-field
+on the estimate, arrived first once routed.
+
+A clock stage between detailed routing and the hold ECO therefore balances
+the extracted routed tree again at SS, within a 40 ps window. It resizes
+only buffers whose nets, routed again after the change, are at most 50 um
+long, since a long clock net routed anew moved the registers below it by
+up to 16 ps more than timing foresaw. A buffer resized among BUFx2, BUFx3
+and BUFx4 in place keeps its input wire, as those sizes share the input
+pin. The stage routes only the changed clock nets, with every other net
+held, and stops if any other net's wires change.
+
+In release 1.4 the stage held back the early end and left the late end
+alone:
+
+- The registers of 21 synthesis clock gates in the estimator and PV
+  arrived before the window. Their root buffer became a BUFx8 in place of
+  a BUFx6f, which at eight registers is the slower of the two.
+- The estimator's three control leaves (``capture_valid``,
+  ``score_active``, ``done``, ``ready``, ``busy_reg`` and their
+  neighbours) arrived at 338.6 to 341.7 ps. No size of their own leaf
+  buffer delays them, and their parent's input net runs 65 um, so each
+  got a BUFx2 delay buffer between the leaf buffer and its registers. So
+  did three PV leaves (``align_pair``, ``hold_low``) and one QK leaf
+  (``u_exp1.product7``).
+- The latest registers, QK's and gather's in the KV channel behind
+  long trunk nets, moved by 0.5 ps only (386.5 to 386.0 ps), through a
+  QK row leaf made a BUFx6f and a gather leaf made a BUFx3. They set the
+  skew.
+
 The sign-off holds every port register within 5% of the period (46.9 ps)
 of the mean arrival of all port registers. Release 1.1 sized the result
 port registers' leaves up, took a subtree root out above them and sized
@@ -802,15 +841,15 @@ see little skew.
 
 The table gives the insertion delay (mean arrival at the register clock
 pins, midway between early and late) and the skew of each branch, from run
-signoff-13 (``make clock-report``'s script on that run's final layout and
-parasitics). The branch means at SS lie within 14.5 ps of each other. QK's
-branch has the widest skew, 50.4 ps at SS: its row registers in the KV
-channel sit at the ends of the longest trunk and arrive at up to 402.3 ps.
-The earliest registers are the estimator's control registers at the south
-end of its former fence and the registers of synthesis clock gates that
-drive them without a buffer (345 to 348 ps). The sign-off reads 57.4 ps of
-skew at SS, against the 51 ps that this layout aimed at (release 1.1: 116
-ps). The tree builder gives a largest register clock slew of 44.2 ps at SS.
+signoff-14 (``make clock-report``'s script on that run's final layout and
+parasitics). The branch means at SS lie within 16.9 ps of each other. QK's
+branch has the widest skew, 41.4 ps at SS, and holds both ends of the
+block's spread: its softmax registers ``u_exp1.product7`` are the earliest
+(349.9 ps) and its dot-product outputs in the KV channel the latest (391.3
+ps). The sign-off reads 41.5 ps of skew at SS, against the 51 ps goal
+(release 1.3: 57.4 ps, release 1.1: 116 ps). The tree builder gives a
+largest register clock slew of 44.2 ps at SS, and the routed tree 34.3 ps
+after the clock stage (flow extraction).
 
 .. list-table::
    :header-rows: 1
@@ -823,56 +862,58 @@ ps). The tree builder gives a largest register clock slew of 44.2 ps at SS.
      - FF skew (ps)
    * - free-running ``clk``
      - 1,513
-     - 371
-     - 27
-     - 203
+     - 369
+     - 26
+     - 201
      - 17
    * - estimator
      - 776
-     - 359
-     - 40
-     - 194
-     - 19
+     - 361
+     - 27
+     - 196
+     - 16
    * - sorter
      - 1,440
-     - 373
-     - 41
-     - 197
-     - 20
+     - 375
+     - 30
+     - 198
+     - 16
    * - gather, with the KV banks
      - 4,060
-     - 366
-     - 43
-     - 195
-     - 27
+     - 364
+     - 34
+     - 194
+     - 22
    * - QK, with the query RAMs' read port
      - 5,111
-     - 370
-     - 50
+     - 368
+     - 41
      - 196
-     - 24
+     - 25
    * - PV
      - 4,001
-     - 359
-     - 35
+     - 358
+     - 32
      - 189
-     - 20
+     - 19
    * - ``pclk``
      - 87
-     - 104
-     - 2
-     - 54
+     - 105
+     - 3
+     - 55
      - 3
    * - ``clk``, all branches
      - 16,901
-     - 366
-     - 57
-     - 195
-     - 33
+     - 365
+     - 41
+     - 194
+     - 29
 
-The macro clock pins arrive at 367.4 to 399.5 ps at SS, inside the
-registers' spread.
+The macro clock pins arrive at 368.9 to 399.0 ps at SS. The first query
+RAM's read clock (399.0 ps) and two KV banks (394.0 and 395.8 ps) arrive
+after the latest register; the sign-off's skew leaves macro pins out, and
+their paths are timed with these arrivals.
 
-The clock network takes 34.4% (12.8 of 37.3 mW) of the standard-cell power
-at TT in the workload's full-load window (signoff-13, own power check;
+The clock network takes 34.3% (12.8 of 37.5 mW) of the standard-cell power
+at TT in the workload's full-load window (signoff-14, own power check;
 release 1.1: 14.0 mW).

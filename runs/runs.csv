@@ -54,3 +54,13 @@ tree-1 C,2026-12-24,working tree (flow of 21722db),final (flow),0.0272,0.0,0.009
 signoff-13 stopped,2026-12-24,21722db,sign-off,,,,,,,,make signoff from a clean clone: the sign-off's netlist reader refused the final netlist (delay buffers and their nets shared names macro_clock_delay_0 to 5); stopped; fixed in 5dbbdf5
 signoff-13,2026-12-24,5dbbdf5,sign-off,0.0334,0.0,0.0091,20,0,13126,78820,make signoff from a clean clone with --record: SIGNOFF FAIL on goals only (clock_skew_ns 57.4 ps against 51; now pending); 26 passed; every own check passed (sorter wirelength 0 nets; loadless 0; hold buffers 5916; clock power 12.8 mW); equivalence-final EQUIVALENT; wire 744980 um; runs/signoff-13.rst
 release-8,2026-12-24,5dbbdf5,sign-off --release,0.0334,0.0,0.0091,20,0,13126,78820,signoff-13's layout under the release bars: SIGNOFF FAIL on goals only (clock_skew_ns 57.4 ps against 51); 27 passed; record 29 of 29
+skew-1 E,2026-12-24,working tree,clock stage (flow),0.0272,,,,,,,routed clock stage on release 1.3's route: any buffer on a late path resized and its nets routed again; predicted 343.7-386.4 ps; routed 343.7-402.6 ps (long trunk nets routed anew); runs/skew-1.rst
+skew-1 D,2026-12-24,working tree,clock tree (estimate),,,,,,,,balance at the tree stage (18 buffers): sinks 365.6-406.0 ps at SS on the estimate; routed 337.9-388.7 ps (flow extraction; release 1.3 338.7-398.2); routed stage of E then widened it and stopped (FLW-1025); runs/skew-1.rst
+skew-1 F,2026-12-24,working tree,sign-off --only clocks slack,0.0329,0.0,0.0044,,,,,D with the routed stage on nets up to 40 um in two rounds: 338.1-387.5 ps on the flow extraction; sign-off clock skew 49.1 ps; port skew 20.9 ps; runs/skew-1.rst
+skew-1 H,2026-12-24,working tree,clock stage (flow),0.0294,,,,,,,F with sizes tried both ways and 50 um nets: 338.1-386.6 ps; runs/skew-1.rst
+skew-1 I,2026-12-24,c3e3d62,final (flow),0.0294,0.0,0.0037,,,,,H with delay buffers after leaves that stay early (5): 344.0-386.6 ps on the flow extraction; hold ECO added 670 cells; runs/skew-1.rst
+signoff-14 stopped,2026-12-24,d17f0b6,clock stage,,,,,,,,make signoff from a clean clone: the clock stage's second round reused a delay buffer's net name and stopped; fixed in 70f5c9b
+signoff-14,2026-12-25,70f5c9b,sign-off,0.0387,0.0,0.0073,29,0,13169,79258,make signoff from a clean clone with --record: SIGNOFF PASS (27 passed); every own check passed (sorter wirelength 0 nets; loadless 0; hold buffers 6460; clock power 12.8 mW); equivalence-final EQUIVALENT; clock skew 41.5 ps; wire 745686 um; runs/signoff-14.rst
+release-9,2026-12-25,c850aa2,sign-off --release,0.0387,0.0,0.0073,29,0,13169,79258,signoff-14's layout under the release bars: SIGNOFF PASS (28 passed); record 29 of 29
+drc-seeds-14,2026-12-25,70f5c9b,sign-off --only drc --seed 1-4,,,,,0,,,signoff-14's GDS: four more DRC draws each passed with 0 judged markers; with the default draw 331 of 594 windows covered (scripts/drc_windows.py)
+ci-14,2026-12-25,c850aa2,make test,,,,,,,,.ci/run in a clean clone with an empty home: 4 passed, 0 failed
