@@ -43,8 +43,8 @@ EQUIVALENT (exit 0)::
    PASS  hold buffers: 5916 in 78827 instances (at most 6984)
 
 The one miss is the clock skew goal, and it is listed in
-``signoff/pending``. The lock check is not applicable in a clone outside
-the project's shared folder. ``signoff run --release`` on this layout, from the clone with the record
+``signoff/pending``. The lock check is not applicable in a clone,
+which holds no lock to compare with. ``signoff run --release`` on this layout, from the clone with the record
 that this run wrote (run release-8), gave::
 
    PASS  record       29 of 29 items passed, 0 s

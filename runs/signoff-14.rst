@@ -42,8 +42,8 @@ EQUIVALENT (exit 0)::
    PASS  loadless outputs: 0 cells with no output in use; 584 unused outputs of cells in use
    PASS  hold buffers: 6460 in 79265 instances (at most 6984)
 
-``signoff/pending`` held no row in this run. The lock check is not
-applicable in a clone outside the project's shared folder.
+``signoff/pending`` held no row in this run. The lock check is not applicable in a clone,
+which holds no lock to compare with.
 ``signoff run --release`` on this layout, from the clone at commit
 c850aa2, which carries the record this run wrote (run release-9, its own
 ``--out``), gave::
