@@ -16,8 +16,8 @@ Release 1.1 (release-4)::
    PASS  record       25 of 25 items passed
    SIGNOFF PASS ulva_tka: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The lock check is not applicable in a clone that lies outside the
-project's shared folder; ``signoff lock`` in the working tree passed.
+The lock check is not applicable in a clone, which holds no lock to
+compare with; ``signoff lock`` in the working tree passed.
 
 Revision 2 (release-5) had not ended when the release commit was made. The
 checks that it had finished all passed::

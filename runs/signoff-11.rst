@@ -17,8 +17,8 @@ Release 1.1, ``signoff/ulva_tka.toml``::
 
 Every figure equals signoff-10's (setup +13.617 ps at SS, hold +2.531 ps at
 FF, port skew 38.7 ps, 116 ps of clock skew, 11.6 mV of drop, 83,511
-cells). The lock check is not applicable in a clone outside the project's
-shared folder; ``signoff lock`` in the working tree gave LOCK PASS (43
+cells). The lock check is not applicable in a clone, which holds no lock to
+compare with; ``signoff lock`` in the working tree gave LOCK PASS (43
 locked files unchanged).
 
 Revision 2, ``signoff/ulva_tka_eco1.toml``::

@@ -23,7 +23,7 @@ Release 1.1, ``signoff/ulva_tka.toml``::
 
 Its figures equal signoff-10's and signoff-11's (setup +13.6 ps at SS, hold
 +2.5 ps at FF, 116 ps of clock skew, 11.6 mV of drop, 83,511 cells). The
-lock check is not applicable in a clone outside the project's shared folder.
+lock check is not applicable in a clone, which holds no lock to compare with.
 
 Revision 2, ``signoff/ulva_tka_eco1.toml``::
 
