@@ -27,7 +27,8 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/scan.tcl flow/floorpl
 	flow/taps.tcl flow/pdn.tcl flow/export.tcl
 PLACE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/clock_gates.tcl flow/stitch.tcl flow/resize.tcl flow/padding.tcl flow/place.tcl \
 	flow/export.tcl
-CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/pre_cts.tcl flow/padding.tcl flow/clock_balance.tcl flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
+CTS_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/pre_cts.tcl flow/padding.tcl flow/spares.tcl flow/clock_balance.tcl \
+	flow/cts.tcl flow/export.tcl $(CONSTRAINTS)
 GRT_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/padding.tcl flow/grt.tcl flow/export.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/export.tcl
 CLOCK_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/wire_shapes.tcl flow/clock_balance.tcl flow/clock_eco.tcl \
@@ -136,11 +137,13 @@ $(BUILD_DIR)/placed.def: $(BUILD_DIR)/floorplan.def $(STAMPS)/place.hash
 	$(call export_layout,$(RESULTS)/3_place.odb,$@,$(BUILD_DIR)/placed.v) > $(BUILD_DIR)/placed_export.log 2>&1
 	cat $(REPORTS)/3_placed_slack.rpt
 
-# Clock tree, with setup and hold repaired against the built tree
+# Spare-cell groups and the clock tree, with setup and hold repaired
+# against the built tree
 $(BUILD_DIR)/cts.def: $(BUILD_DIR)/placed.def $(STAMPS)/cts.hash
-	@echo "Building the clock tree"
+	@echo "Adding the spare cells and building the clock tree"
 	$(LAYOUT_MAKE) do-cts
 	$(call export_layout,$(RESULTS)/4_cts.odb,$@,$(BUILD_DIR)/cts.v) > $(BUILD_DIR)/cts_export.log 2>&1
+	tail -1 $(REPORTS)/4_spares.rpt
 	cat $(REPORTS)/4_cts_timing.rpt
 
 # Global route, with repair on the routed wires

@@ -81,6 +81,24 @@ export POST_RESIZE_TCL = $(ULVA_FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/place.tcl
 
+# Spare-cell groups, placed once the fences are gone and before the tree
+# (specification, Floorplan). Each kind is name:cell:count. The inputs of
+# the high kinds go to the group's TIEHI and all others to its TIELO. The
+# lattice pitch and the reach are in um, Manhattan, and the reach limit is
+# what the own check holds the final layout to.
+export SPARE_CELLS = inv:INVx2_ASAP7_75t_L:2 nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 \
+	aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 aoi22:AOI22x1_ASAP7_75t_L:1 \
+	xor2:XOR2x1_ASAP7_75t_L:1 buf:BUFx4_ASAP7_75t_L:1 dff:DFFHQNx1_ASAP7_75t_L:2
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_HIGH_KINDS = nor2 oai21
+export SPARE_PITCH = 28
+export SPARE_REACH = 28
+export SPARE_REACH_LIMIT = 30
+export SPARE_PORTS = q_ win_ res_
+export SPARE_REGISTER_BLOCK = u_control.u_regs
+export SPARE_CLOCK = clk
+
 # Clock tree, in RVT buffers of four sizes so that every level tracks the
 # others from SS to FF and leaks little. Leaves take up to 16 sinks within
 # 20 um, which a BUFx4 drives with a sharp edge. Only the trunks from the

@@ -19,3 +19,6 @@ foreach region [$block getRegions] {
 }
 
 source $::env(ULVA_FLOW_DIR)/padding.tcl
+
+# Add the spare-cell groups, whose flops the tree must reach
+source $::env(ULVA_FLOW_DIR)/spares.tcl
