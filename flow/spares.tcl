@@ -247,9 +247,6 @@ foreach position $order {
     }
 }
 set kept {}
-foreach target $targets position [lsearch -all -not [lrepeat [llength $targets] x] y] {
-}
-set kept {}
 set position 0
 foreach target $targets {
     if {$position ni $dropped} {
