@@ -86,9 +86,9 @@ export POST_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/place.tcl
 # the high kinds go to the group's TIEHI and all others to its TIELO. The
 # lattice pitch and the reach are in um, Manhattan, and the reach limit is
 # what the own check holds the final layout to.
-export SPARE_CELLS = inv:INVx2_ASAP7_75t_L:2 nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 \
+export SPARE_CELLS = inv:INVx2_ASAP7_75t_L:4 nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 \
 	aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 aoi22:AOI22x1_ASAP7_75t_L:1 \
-	xor2:XOR2x1_ASAP7_75t_L:1 buf:BUFx4_ASAP7_75t_L:1 dff:DFFHQNx1_ASAP7_75t_L:2
+	xor2:XOR2x1_ASAP7_75t_L:1 buf:BUFx4_ASAP7_75t_L:1 dff:DFFHQNx1_ASAP7_75t_L:1
 export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
 export SPARE_HIGH_KINDS = nor2 oai21

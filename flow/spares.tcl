@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 # Return a point moved out of the keepout that holds it, to the nearest
 # edge that lies in the core
 proc spare_clear {x y} {
-    upvar 1 keepouts keepouts core core
+    upvar #0 keepouts keepouts core core
     foreach box $keepouts {
         lassign $box left bottom right top
         if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
@@ -89,23 +89,7 @@ proc spare_clear {x y} {
     list $x $y
 }
 
-# Lay a checkerboard lattice over the core. A point covers a diamond of the
-# pitch's radius, and the diamonds of the lattice tile the plane.
-set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
-set targets {}
-set i 0
-for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    set j 0
-    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-        if {($i + $j) % 2 == 0} {
-            lappend targets [list {*}[spare_clear $x $y] lattice]
-        }
-        incr j
-    }
-    incr i
-}
-utl::info FLW 962 "Spare lattice: [llength $targets] points at a pitch of $::env(SPARE_PITCH) um, moved clear of the macros."
-
+set fixed {}
 # Add a group at each stream's port registers, which stand on a port's net
 # or up to two buffers or inverters away from it
 foreach prefix $::env(SPARE_PORTS) {
@@ -137,7 +121,7 @@ foreach prefix $::env(SPARE_PORTS) {
     if {[dict size $registers] == 0} {
         utl::error FLW 963 "No port register found on the ports $prefix*."
     }
-    lappend targets [list {*}[spare_mean [dict values $registers]] "ports $prefix*"]
+    lappend fixed [list {*}[spare_mean [dict values $registers]] "ports $prefix*"]
     utl::info FLW 964 "Spare group at the [dict size $registers] port registers of $prefix*."
 }
 
@@ -151,111 +135,153 @@ foreach inst [$block getInsts] {
 if {[llength $registers] == 0} {
     utl::error FLW 965 "No register of $::env(SPARE_REGISTER_BLOCK) found."
 }
-lappend targets [list {*}[spare_mean $registers] "register block"]
+lappend fixed [list {*}[spare_mean $registers] "register block"]
 
-# Cover the logic cells that no group reaches. Each new group goes where it
-# reaches the most of them, among a sample of their own places.
-set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
-set uncovered {}
-foreach inst [$block getInsts] {
-    if {![spare_logic_cell $inst]} {
-        continue
-    }
-    lassign [spare_centre $inst] x y
-    set covered 0
-    foreach target $targets {
-        if {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]) <= $reach} {
-            set covered 1
-            break
-        }
-    }
-    if {!$covered} {
-        lappend uncovered [list $x $y]
-    }
-}
-while {[llength $uncovered]} {
-    set step [expr {max(1, [llength $uncovered] / 200)}]
-    set best {}
-    for {set k 0} {$k < [llength $uncovered]} {incr k $step} {
-        lassign [lindex $uncovered $k] cx cy
-        set count 0
-        foreach cell $uncovered {
-            if {abs([lindex $cell 0] - $cx) + abs([lindex $cell 1] - $cy) <= $reach} {
-                incr count
-            }
-        }
-        if {$best eq "" || $count > [lindex $best 0]} {
-            set best [list $count $cx $cy]
-        }
-    }
-    lassign $best count cx cy
-    lappend targets [list $cx $cy reach]
-    set remaining {}
-    foreach cell $uncovered {
-        if {abs([lindex $cell 0] - $cx) + abs([lindex $cell 1] - $cy) > $reach} {
-            lappend remaining $cell
-        }
-    }
-    set uncovered $remaining
-}
-
-# Drop lattice points whose cells other groups reach too, those that reach
-# the fewest cells first
+# Note the logic cells' places
 set cells {}
 foreach inst [$block getInsts] {
     if {[spare_logic_cell $inst]} {
         lappend cells [spare_centre $inst]
     }
 }
-set reached {}
-foreach target $targets {
-    lassign $target tx ty
-    set indices {}
-    set index 0
+
+# Return the groups' points for a checkerboard lattice whose first point
+# lies at the given offsets from the core's corner. A point reaches a
+# diamond of the pitch's radius, and the diamonds of the lattice tile the
+# plane. Points on a macro move clear of it, the fixed groups join, and
+# further groups cover the logic cells that none reaches, each placed among
+# a sample of those cells' places where it reaches the most of them. Last,
+# lattice points whose cells other groups reach too are dropped, those that
+# reach the fewest cells first.
+proc spare_plan {x_offset y_offset} {
+    upvar #0 core core keepouts keepouts fixed fixed cells cells
+    set pitch [expr {round($::env(SPARE_PITCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set reach [expr {round($::env(SPARE_REACH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set targets {}
+    set i 0
+    for {set x [expr {[$core xMin] + $x_offset}]} {$x < [$core xMax]} {incr x $pitch} {
+        set j 0
+        for {set y [expr {[$core yMin] + $y_offset}]} {$y < [$core yMax]} {incr y $pitch} {
+            if {($i + $j) % 2 == 0} {
+                lappend targets [list {*}[spare_clear $x $y] lattice]
+            }
+            incr j
+        }
+        incr i
+    }
+    lappend targets {*}$fixed
+
+    set uncovered {}
     foreach cell $cells {
-        if {abs([lindex $cell 0] - $tx) + abs([lindex $cell 1] - $ty) <= $reach} {
-            lappend indices $index
+        lassign $cell x y
+        set covered 0
+        foreach target $targets {
+            if {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]) <= $reach} {
+                set covered 1
+                break
+            }
         }
-        incr index
-    }
-    lappend reached $indices
-}
-set counts [lrepeat [llength $cells] 0]
-foreach indices $reached {
-    foreach index $indices {
-        lset counts $index [expr {[lindex $counts $index] + 1}]
-    }
-}
-set order [lsort -integer -indices [lmap indices $reached {llength $indices}]]
-set dropped {}
-foreach position $order {
-    if {[lindex $targets $position 2] ne "lattice"} {
-        continue
-    }
-    set needed 0
-    foreach index [lindex $reached $position] {
-        if {[lindex $counts $index] < 2} {
-            set needed 1
-            break
+        if {!$covered} {
+            lappend uncovered $cell
         }
     }
-    if {!$needed} {
+    while {[llength $uncovered]} {
+        set step [expr {max(1, [llength $uncovered] / 200)}]
+        set best {}
+        for {set k 0} {$k < [llength $uncovered]} {incr k $step} {
+            lassign [lindex $uncovered $k] cx cy
+            set count 0
+            foreach cell $uncovered {
+                if {abs([lindex $cell 0] - $cx) + abs([lindex $cell 1] - $cy) <= $reach} {
+                    incr count
+                }
+            }
+            if {$best eq "" || $count > [lindex $best 0]} {
+                set best [list $count $cx $cy]
+            }
+        }
+        lassign $best count cx cy
+        lappend targets [list $cx $cy reach]
+        set remaining {}
+        foreach cell $uncovered {
+            if {abs([lindex $cell 0] - $cx) + abs([lindex $cell 1] - $cy) > $reach} {
+                lappend remaining $cell
+            }
+        }
+        set uncovered $remaining
+    }
+
+    set reached {}
+    foreach target $targets {
+        lassign $target tx ty
+        set indices {}
+        set index 0
+        foreach cell $cells {
+            if {abs([lindex $cell 0] - $tx) + abs([lindex $cell 1] - $ty) <= $reach} {
+                lappend indices $index
+            }
+            incr index
+        }
+        lappend reached $indices
+    }
+    set counts [lrepeat [llength $cells] 0]
+    foreach indices $reached {
+        foreach index $indices {
+            lset counts $index [expr {[lindex $counts $index] + 1}]
+        }
+    }
+    set dropped {}
+    foreach position [lsort -integer -indices [lmap indices $reached {llength $indices}]] {
+        if {[lindex $targets $position 2] ne "lattice"} {
+            continue
+        }
+        set needed 0
         foreach index [lindex $reached $position] {
-            lset counts $index [expr {[lindex $counts $index] - 1}]
+            if {[lindex $counts $index] < 2} {
+                set needed 1
+                break
+            }
         }
-        lappend dropped $position
+        if {!$needed} {
+            foreach index [lindex $reached $position] {
+                lset counts $index [expr {[lindex $counts $index] - 1}]
+            }
+            lappend dropped $position
+        }
+    }
+    set kept {}
+    set position 0
+    foreach target $targets {
+        if {$position ni $dropped} {
+            lappend kept $target
+        }
+        incr position
+    }
+    return $kept
+}
+
+# Try the lattice at four offsets in each direction, a quarter pitch apart,
+# and keep the one that needs the fewest groups
+set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
+set targets {}
+foreach x_step {0 1 2 3} {
+    foreach y_step {0 1 2 3} {
+        set trial [spare_plan [expr {$pitch * (2 * $x_step + 1) / 8}] [expr {$pitch * (2 * $y_step + 1) / 8}]]
+        if {$targets eq "" || [llength $trial] < [llength $targets]} {
+            set targets $trial
+            set offsets [format "%.1f and %.1f um" [expr {$::env(SPARE_PITCH) * (2 * $x_step + 1) / 8.0}] \
+                [expr {$::env(SPARE_PITCH) * (2 * $y_step + 1) / 8.0}]]
+        }
     }
 }
-set kept {}
-set position 0
+set counts [dict create]
 foreach target $targets {
-    if {$position ni $dropped} {
-        lappend kept $target
-    }
-    incr position
+    dict incr counts [lindex [lindex $target 2] 0]
 }
-set targets $kept
-utl::info FLW 968 "Dropped [llength $dropped] lattice points that other groups cover."
+utl::info FLW 962 "Spare plan: [llength $targets] groups at a lattice pitch of $::env(SPARE_PITCH) um,\
+    offset by $offsets: [dict get $counts lattice] lattice points,\
+    [llength $fixed] at ports and registers, [expr {[llength $targets] - [dict get $counts lattice] - [llength $fixed]}]\
+    to reach the rest."
 
 # Build each group at its point, with its ties and its flops on the
 # free-running clock
@@ -310,14 +336,15 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Keep the spare logic in place and out of repair. The flops stay free, so
-# that the tree builder can join them to the free-running branch.
+# Keep the spares in place, and the spare logic and ties out of repair. The
+# flops stay free of dont_touch, so that the tree builder can join them to
+# the free-running branch.
 foreach group $groups {
     lassign $group name source members
     foreach inst $members {
+        $inst setPlacementStatus FIRM
         if {![spare_register $inst]} {
             $inst setDoNotTouch 1
-            $inst setPlacementStatus FIRM
         }
     }
     foreach net [list [$block findNet ${name}_high] [$block findNet ${name}_low]] {
