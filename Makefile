@@ -330,6 +330,18 @@ sorter-probe: $(BUILD_DIR)/eco.def
 		RUN_LOG_NAME_STEM=5_5_sorter_probe > $(SORTER_PROBE)/probe.log 2>&1 || { tail -20 $(SORTER_PROBE)/probe.log; exit 1; }
 	grep "^probe:\|other nets changed" $(SORTER_PROBE)/probe.log
 
+# The clock stage's checks, seen failing on a copy of the routed layout in
+# which one held net's wire changes
+CLOCK_PROBE := $(BUILD_DIR)/clock_probe
+.PHONY: clock-probe
+clock-probe: $(BUILD_DIR)/routed.def
+	rm -rf $(CLOCK_PROBE)
+	mkdir -p $(CLOCK_PROBE)/results/asap7/ulva_tka/base
+	cp $(RESULTS)/5_3_fillcell.odb $(CLOCK_PROBE)/results/asap7/ulva_tka/base/
+	$(LAYOUT_MAKE) WORK_HOME=$(abspath $(CLOCK_PROBE)) run RUN_SCRIPT=$(CURDIR)/scripts/probe_clock_eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_clock_probe > $(CLOCK_PROBE)/probe.log 2>&1 || { tail -20 $(CLOCK_PROBE)/probe.log; exit 1; }
+	grep "^probe:\|other nets changed" $(CLOCK_PROBE)/probe.log
+
 clean:
 	rm -rf $(BUILD_DIR)
 
