@@ -85,7 +85,8 @@ export POST_DETAIL_PLACE_TCL = $(ULVA_FLOW_DIR)/place.tcl
 # (specification, Floorplan). Each kind is name:cell:count. The inputs of
 # the high kinds go to the group's TIEHI and all others to its TIELO. The
 # lattice pitch and the reach are in um, Manhattan, and the reach limit is
-# what the own check holds the final layout to.
+# what the own check holds the final layout to. Lattice points stay the
+# clearance away from a macro, which is its 2 um halo and 3 um more.
 export SPARE_CELLS = inv:INVx2_ASAP7_75t_L:4 nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 \
 	aoi21:AOI21x1_ASAP7_75t_L:1 oai21:OAI21x1_ASAP7_75t_L:1 aoi22:AOI22x1_ASAP7_75t_L:1 \
 	xor2:XOR2x1_ASAP7_75t_L:1 buf:BUFx4_ASAP7_75t_L:1 dff:DFFHQNx1_ASAP7_75t_L:1
@@ -93,6 +94,7 @@ export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
 export SPARE_HIGH_KINDS = nor2 oai21
 export SPARE_PITCH = 28
+export SPARE_MACRO_CLEARANCE = 5
 export SPARE_REACH = 28
 export SPARE_REACH_LIMIT = 30
 export SPARE_PORTS = q_ win_ res_

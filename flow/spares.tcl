@@ -57,7 +57,7 @@ proc spare_mean {insts} {
 
 # Keep lattice points clear of the macros and their halos
 set keepouts {}
-set margin [expr {round(($::env(MACRO_ROWS_HALO_X) + 3.0) * $dbu)}]
+set margin [expr {round($::env(SPARE_MACRO_CLEARANCE) * $dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
         set box [$inst getBBox]
