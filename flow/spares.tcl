@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 # Return a point moved out of the keepout that holds it, to the nearest
 # edge that lies in the core
 proc spare_clear {x y} {
-    upvar #0 keepouts keepouts core core
+    upvar #0 spare_keepouts keepouts spare_core core
     foreach box $keepouts {
         lassign $box left bottom right top
         if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
 # lattice points whose cells other groups reach too are dropped, those that
 # reach the fewest cells first.
 proc spare_plan {x_offset y_offset} {
-    upvar #0 core core keepouts keepouts fixed fixed cells cells
+    upvar #0 spare_core core spare_keepouts keepouts spare_fixed fixed spare_cells cells
     set pitch [expr {round($::env(SPARE_PITCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set reach [expr {round($::env(SPARE_REACH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set targets {}
@@ -259,6 +259,13 @@ proc spare_plan {x_offset y_offset} {
     }
     return $kept
 }
+
+# The flow sources this script inside a procedure, so the plan's inputs go
+# to global variables
+set ::spare_core $core
+set ::spare_keepouts $keepouts
+set ::spare_fixed $fixed
+set ::spare_cells $cells
 
 # Try the lattice at four offsets in each direction, a quarter pitch apart,
 # and keep the one that needs the fewest groups
