@@ -10,7 +10,9 @@ gather scheduler and register sections and the planned change), added D20
 to D23. A fifth, of release 1.3's layout plan (the fences taken away before
 the clock tree is built, the tie cells removed in the scan swap and a stage
 that moves the cells of sorter nets over the wirelength limit), added D24
-to D28. The fix column gives
+to D28. A sixth, of the spare-cell plan for release 1.5 (specification,
+section Spare cells, read with the rest of the specification only), added
+D29 to D37. The fix column gives
 what the design now does, and the last column the bench run, assertion or
 layout run that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench.
@@ -297,4 +299,89 @@ top-level testbench.
      - moderate
      - The result port clocking is taken out, since its cause is gone.
      - port skew in the release run's sign-off
-
+   * - D29
+     - The spare flop has only QN, so the new ``CTRL`` bit needs one
+       inverter for the bit and one for the write strobe's complement
+       ahead of the AOI22. The plan's group had two inverters, which that
+       change used up, and the other two changes each need one.
+     - serious
+     - A group holds four INVx2. To stay under 1% of the cells it holds
+       one flop in place of two (48 groups of 16 cells, 0.97%).
+     - own spares check (content) on the release run
+   * - D30
+     - The plan changed an ID bit by moving it from one tie to the other,
+       but synthesis folds ``ID_VALUE`` into the read multiplexer, so no tie
+       remains. A bit from 0 to 1 must OR the ID decode term into the bit,
+       and a bit from 1 to 0 must gate the term off.
+     - moderate
+     - The mapping gives a NAND2 and an OAI21 (or an AOI21 and an inverter)
+       for 0 to 1, and a NOR2 or an AOI21 and an inverter for 1 to 0.
+     - the specification's mapping table; own spares check (content)
+   * - D31
+     - The plan's conflict-check example added a comparison of two bank
+       bits with one XOR2. Taking the bank as a two-bit number, an
+       equality term needs two XOR2 and a NOR2.
+     - moderate
+     - In the RTL the banks are one-hot vectors of four bits
+       (``v_first & k_first``), so an added bank term is an AOI22 and a
+       NAND2. The example now says so, and the XOR2 serves a single-bit
+       comparison.
+     - the specification's mapping table
+   * - D32
+     - The derivation divided the core's area by a diamond's area and
+       ignored the strips along the core's and the macros' edges that no
+       lattice point reaches, which release 1.4's placement needed 12 more
+       groups for. The distance was measured to a group's mean position,
+       while a given cell type of the group can stand 3.9 um further.
+     - serious
+     - The derivation counts the edge strips and the groups that cover
+       them. The distance is defined to the group's position, with the
+       4 um spread stated (34 um to a given cell type). The stage stops
+       (FLW-0967) and the own check fails above 30 um.
+     - own spares check (distance) on the release run
+   * - D33
+     - Flops without dont_touch and without a firm placement could be moved
+       out of their group by the legalization after the tree, the hold
+       ECO's or the clock stage's, or removed as dead logic.
+     - moderate
+     - Every spare, the flops included, is firmly placed. The flops stay
+       free of dont_touch for the tree builder. A trial of the dead-logic
+       removal on release 1.4's placement left an unloaded flop and an
+       unloaded inverter in place.
+     - own spares check (content and group spread) on the release run
+   * - D34
+     - The plan's 100 flops, 56 um apart, each need a leaf of their own on
+       the free-running branch, which can arrive early and widen the skew
+       that the sign-off reads, and cost clock power for sinks without a
+       timing path.
+     - moderate
+     - One flop a group (48). They stay in the skew, since the sign-off
+       times every register, and the release run gives their cost.
+     - the sign-off's clock skew and the own power check on the release run
+   * - D35
+     - Spare outputs are open and their inputs constant, so the loadless
+       check, the structure check and the equivalence proof can each flag
+       them.
+     - moderate
+     - The loadless check takes spares out by name and prints why. The
+       structure check and the equivalence proofs run on the final netlist
+       with the spares in.
+     - own loadless check and its probe, structure, equiv and rtl in the
+       release run's sign-off, equivalence-final
+   * - D36
+     - A metal-only revision must reconnect tie nets that the flow made
+       dont_touch.
+     - minor
+     - The plan says that such a revision lifts dont_touch from the tie
+       nets that it changes.
+     - not covered: no revision has been made
+   * - D37
+     - The plan counted 79,258 logic cells without defining them, gave no
+       bit for the new ``CTRL`` bit next to ``in_order``, left open which
+       edge a lattice point moves to, and said the flop holds 0 where QN
+       rests at 1.
+     - minor
+     - Logic cells are every standard cell but taps and fill. The new bit
+       is bit 1. A point moves to the nearest edge of the macro's
+       clearance that lies in the core. QN rests at 1.
+     - the specification's text

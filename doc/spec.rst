@@ -752,6 +752,147 @@ net held. Registers and clock cells never move.
 Signals use M1 to M7. M8 and M9 carry only power: M1 and M2 rails, M5 and
 M6 straps, and an M8 and M9 mesh with the supply pins on M9.
 
+Spare cells
+~~~~~~~~~~~
+
+A revision after release is made on metal only, so the base layers hold
+spare cells wherever such a change may need them. They stand in groups of
+the same content, each with its own tie cells and a flop on the
+free-running clock.
+
+The content comes from three changes that a revision of this block could
+plausibly bring, each mapped onto the cells that it takes. The spare flop
+is a DFFHQNx1, which has only an inverted output (QN), so the mapping
+counts the inverters that this costs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells it takes
+   * - A new ``CTRL`` bit with its APB read-back. ``CTRL.in_order`` is bit
+       0, so the new bit is bit 1. It is loaded by a write to ``CTRL`` and
+       cleared by the core reset.
+     - The flop, whose QN is the bit's complement. An inverter gives the
+       bit from QN, a second one the complement of the write strobe, and an
+       AOI22 then forms the complement of the next value (write data or the
+       held bit). A NOR2 with the reset gives D. A NAND2 of the bit and the
+       ``CTRL`` decode, merged by an OAI21 into bit 1 of the read data, gives
+       the read-back, and a BUFx4 carries the bit to the unit that uses it.
+       One flop and seven cells (two inverters, AOI22, NOR2, NAND2, OAI21,
+       BUFx4).
+   * - A changed ID or reset value. Synthesis folds ``ID_VALUE`` into the
+       read multiplexer, so an ID bit that is 1 is the ID decode term in that
+       bit's OR tree and a bit that is 0 has no term. A reset value is the
+       constant that the synchronous reset selects.
+     - An ID bit from 0 to 1 ORs the decode term into the bit (a NAND2 and
+       an OAI21, or an AOI21 and an inverter). A bit from 1 to 0 gates the
+       term off (a NOR2 with the decode's complement, or an AOI21 and an
+       inverter). A reset value from 0 to 1 turns the register's AND with
+       the reset's complement into an OR with the reset (a NOR2 and an
+       inverter). Two cells a bit.
+   * - An inverted or added condition in one unit's control, for example
+       the gather scheduler's conflict check. ``v_meets_start`` ANDs two
+       one-hot bank vectors of four bits and ORs the result.
+     - An inverter for an inverted condition. An added gating term on
+       ``conflict`` takes an AOI21 or OAI21 (or a NAND2 and an inverter).
+       An added bank term in the one-hot match takes an AOI22 and a NAND2.
+       An added comparison of two single bits takes the XOR2. Two to four
+       cells.
+
+Each group therefore holds four INVx2, two NAND2x1, two NOR2x1, one each
+of AOI21x1, OAI21x1, AOI22x1, XOR2x1 and BUFx4, and one DFFHQNx1, all LVT,
+with one TIEHIx1 and one TIELOx1: 16 cells, of which 14 are spares. The
+CTRL bit, the largest change, takes two of the four inverters, the AOI22,
+a NOR2, a NAND2, the OAI21 and the BUFx4 of one group, which leaves two
+inverters, a NAND2, a NOR2, the AOI21 and the XOR2 for one of the other
+two changes. A change of several bits, or both of the other changes at
+once, takes cells from neighbouring groups. The flop is the design's
+register without scan, which the flow uses for the synchronizers.
+
+A group must be close to any cell that a change can touch, since a
+metal-only change reaches a spare by wire and a long wire costs timing
+that the revision must still meet. Every logic cell (every standard cell
+but taps and fill, the clock tree and the hold buffers included) must
+therefore lie within 30 um (Manhattan) of a group's position, the mean of
+its cells' centres. A group's cells stand within about 4 um of that
+position, so a given cell type of the nearest group is at most 34 um
+away.
+
+The flow lays a checkerboard lattice of 28 um pitch over the core. Each
+point reaches a diamond of 28 um radius, and the diamonds of such a
+lattice tile the plane. The 257.5 by 213.8 um core holds 36 to 40 points,
+depending on the lattice's offset, and the core's 55,060 um\ :sup:`2` at
+1,568 um\ :sup:`2` a diamond need 36. The diamonds of the points along the
+core's edges reach past it, so the edges and the macros' edges leave
+strips that no point reaches. Points on a macro or within 5 um of it (the
+2 um halo and 3 um more) move to the nearest edge of that clearance that
+lies in the core. The flow then adds a group at the port registers of
+each stream (``q_*``, ``win_*`` and ``res_*``) and one at the register
+block's registers, and covers every logic cell that is still further than
+28 um from a group with further groups, each placed where it reaches the
+most such cells. Lattice points whose cells other groups reach too are
+dropped. The flow does this at four offsets of the lattice in each
+direction and keeps the one that needs the fewest groups. The lattice
+spans the whole core, so every unit region has groups, and the 2 um
+between the 28 um aim and the 30 um limit leaves room for legalization
+and for cells that later stages add.
+
+On release 1.4's placement this gave 48 groups (33 lattice points, 4 at
+the ports and the register block, 11 that reach the rest), 768 cells,
+which is 0.97% of the 79,258 logic cells, and a largest distance of
+28.9 um. A group's cells stood within 3.9 um of its position.
+
+Every input of a spare logic cell is tied through the group's own tie
+cells: the inputs of the NOR2 and the OAI21 to the TIEHI, and all others,
+the flop's D included, to the TIELO. No spare input floats, both tie
+cells have a load, and every spare output rests at a fixed level (the
+flop's QN at 1 after the first edge). Outputs are left open.
+
+The spare flops must already be clocked, since a metal-only change cannot
+join a flop to the tree with a balanced delay. They hang on the
+free-running branch, the ``clk`` net ahead of the unit clock gates,
+because an ungated register serves any unit: a gated unit's register is
+built from it with a hold multiplexer, whereas a flop on one unit's gate
+would be clocked only while that unit works. The flops are in no scan
+chain. A chain through them would need the scan flop and its ``SI`` and
+``SE`` wires in every group, and would lengthen the chains that the shift
+test and the sign-off's shift mode cover. A spare flop that a revision
+uses is therefore an unscanned register, which that revision lists. The
+48 flops are sinks of the free-running branch spread over the whole core,
+where that branch otherwise serves control, ingest and the port
+registers, so most of them need leaves of their own. They are register
+sinks in the skew window like any other register, and the release's run
+gives their cost in skew and clock power.
+
+The groups go in once the fences are taken away, before the clock tree is
+built. Each group is created at its point, and the detailed placer
+legalizes the spare cells with every other cell locked, so no earlier cell
+moves. Every spare is then firmly placed, so that no later legalization
+moves it. The spare logic and tie cells and the tie nets are dont_touch,
+so that no repair resizes, buffers or removes them. The flops are not
+dont_touch, so that the tree builder can join their clock pins to the
+tree. In a trial on release 1.4's placement the dead-logic removal after
+the tree's repair left an unloaded flop without dont_touch in place, and
+the own check finds any spare that goes missing. The hold ECO sees no path through a spare,
+since each one has constant inputs and open outputs. The sorter-net stage
+moves only sorter cells over fill, so it never moves a spare. The clock
+stage treats a spare flop as any register sink.
+
+A metal-only revision reconnects spares with wires and vias from V1 to
+M7. It lifts dont_touch from the tie nets that it changes, takes the
+spare's input pins off their tie net, joins them to the new logic and
+joins the output to its loads, and routes only those nets with every other
+net held. It changes no cell, no placement, no filler and nothing on M1
+and below, M8 or M9. The sign-off's ``[frozen]`` check of such a revision
+keeps ``base_layers`` (the same cells in the same places, fill included),
+``pins`` and ``outline`` against this release's database, with M2 to M7
+and V1 to V6 as the layers that may change. The own check ``own-spares``
+fails the final layout unless the groups hold their content, every logic
+cell lies within 30 um of a group, every spare input is on its group's
+tie net, no spare output has a load, and every spare flop is clocked from
+``clk``.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
