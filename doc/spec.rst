@@ -652,7 +652,16 @@ among the registers that the fences placed (section Clock structure).
    * - estimator
      - (196, 118) to (224.3, 216), and (224.3, 118) to (259.6, 167)
      - beside and below the sketch RAM, clear of its halo, so that the
-       256-bit row register sits at the RAM's read pins
+       256-bit row register sits at the RAM's read pins. The second box
+       holds only 261 cells of the placement (sketch and row registers and
+       their gates, all within 5.2 um of its west edge), and the rest of it
+       stays empty. A placement trial with the box cut to (224.3, 118) to
+       (230.5, 167) let 770 cells of QK's softmax move into the freed area (run
+       ``trial-fence``, placement only): setup at
+       placement rose from +16.0 to +41.8 ps, but the wire grew by 0.6%
+       (703,882 against 699,650 um before routing). The box is kept so
+       that release 1.5's placement is release 1.4's, and its losses can
+       be read against that placement at their cause.
    * - PV
      - (133.7, 3.51) to (259.6, 60)
      - the south-east, beside the result pins, so that the 420 ps output

@@ -68,6 +68,35 @@ if {$macros != 7} {
     error "expected seven macros in $::env(LAYOUT_DEF), found $macros"
 }
 
+# Mark each spare-cell group with a filled square on M3, drawn green, which
+# stands out from the grey cells and the fences
+set spare_net [odb::dbNet_create $block spare_marks]
+$spare_net setSpecial
+set spare_wire [odb::dbSWire_create $spare_net ROUTED]
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        dict lappend groups $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+set margin [expr {round(2.0 * $dbu)}]
+dict for {group corners} $groups {
+    set xs {}
+    set ys {}
+    foreach {left bottom right top} $corners {
+        lappend xs $left $right
+        lappend ys $bottom $top
+    }
+    odb::dbSBox_create $spare_wire [$tech findLayer M3] [expr {[tcl::mathfunc::min {*}$xs] - $margin}] \
+        [expr {[tcl::mathfunc::min {*}$ys] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
+        [expr {[tcl::mathfunc::max {*}$ys] + $margin}] STRIPE
+}
+if {[dict size $groups] == 0} {
+    error "no spare-cell group in $::env(LAYOUT_DEF)"
+}
+puts "Marked [dict size $groups] spare groups"
+
 # Draw the placed cells, the macros and the outlines without routing or
 # supply, which would cover them at this size. The detailed view must be on,
 # or cells a pixel wide or less are left out.
