@@ -10,6 +10,7 @@ from layout import is_filler, is_tap
 from netlist import ASSIGN, CONNECTION, DECLARATION, STATEMENT_START, Netlist, NetlistError
 
 SHOWN = 8
+SPARE = re.compile(r"spare_g\d+_")
 CONNECTIONS = rf"(?:{CONNECTION.pattern}(?:\s*,\s*{CONNECTION.pattern})*)?"
 INSTANCE = re.compile(rf"{STATEMENT_START.pattern}\s*{CONNECTIONS}\s*\)\s*$", re.S)
 
@@ -124,15 +125,19 @@ def main():
                 used.add(source)
                 changed = True
 
-    # Check every output pin of every standard cell but taps, fill and decaps.
-    # A cell fails when no output of it has a load. A second output left
-    # unused, such as the carry of a full adder that synthesis uses for its
-    # sum alone, is listed but passes, since the cell serves the function
-    # through its other output.
+    # Check every output pin of every standard cell but taps, fill, decaps
+    # and spare cells, which are known by name alone. A cell fails when no
+    # output of it has a load. A second output left unused, such as the carry
+    # of a full adder that synthesis uses for its sum alone, is listed but
+    # passes, since the cell serves the function through its other output.
     checked = 0
     found = []
+    spares = 0
     for name, (master, pins) in netlist.instances.items():
         if cells[master]["class"] != "CORE" or is_filler(master) or is_tap(master):
+            continue
+        if SPARE.match(name):
+            spares += 1
             continue
         outputs = [pin for pin, direction in cells[master]["pins"].items() if direction == "OUTPUT"]
         idle = []
@@ -148,6 +153,8 @@ def main():
     if not checked:
         print("FAIL  loadless outputs: no standard-cell outputs found")
         return 1
+    print(f"Left out {spares} spare cells (spare_gNN_*), whose outputs are open by design "
+          f"(specification, Floorplan, spare cells)")
 
     # Report by cell and pin
     for dead, title in ((True, "Cells with no output in use"), (False, "Unused outputs of cells in use")):

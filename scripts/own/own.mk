@@ -16,7 +16,7 @@ OWN_CPUS ?= 0-3
 OWN_PIN := taskset -c $(OWN_CPUS)
 OWN_PYTHON ?= python3 -B
 OWN_CHECKS := own-utilization own-slvt own-scan own-xreset own-power-ratio own-wirelength own-loadless \
-	own-hold-buffers
+	own-hold-buffers own-spares
 
 # Kit files and models
 OWN_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -28,7 +28,7 @@ OWN_MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 OWN_GATE_FILES = $(OWN_DIR)/$(1)/netlist_sim.v $(OWN_CELL_MODELS) $(OWN_MACRO_MODELS)
 OWN_LEF_ARGS := $(foreach lef,$(OWN_LEFS),--lef $(lef))
 
-.PHONY: own-checks own-power-activity own-loadless-probe $(OWN_CHECKS)
+.PHONY: own-checks own-power-activity own-loadless-probe spares-probe $(OWN_CHECKS)
 
 # Every check, counted
 own-checks:
@@ -143,3 +143,36 @@ OWN_HOLD_BUFFERS_MAX ?= 6984
 
 own-hold-buffers:
 	$(OWN_PYTHON) scripts/own/hold_buffers.py $(OWN_NETLIST) --max $(OWN_HOLD_BUFFERS_MAX)
+
+# Spare-cell groups against the flow's settings
+own-spares:
+	$(OWN_PYTHON) scripts/own/spares.py --def $(OWN_DEF) --config flow/config.mk $(OWN_LEF_ARGS)
+
+# Damage copies of the layout one way each and expect the spare check to
+# fail on every copy and to name the damage. The layout itself must pass
+# first, or a damage could hide behind an earlier failure. A copy is as
+# large as the layout, so it is kept only where the check misses its damage.
+SPARES_PROBE_DAMAGES := missing-cell loaded-output moved-input unclocked-flop removed-group
+
+spares-probe:
+	rm -rf $(OWN_DIR)/spares-probe && mkdir -p $(OWN_DIR)/spares-probe
+	@echo "Checking the undamaged layout, log in $(OWN_DIR)/spares-probe/undamaged.log"
+	@$(OWN_PYTHON) scripts/own/spares.py --def $(OWN_DEF) --config flow/config.mk $(OWN_LEF_ARGS) \
+		> $(OWN_DIR)/spares-probe/undamaged.log && tail -1 $(OWN_DIR)/spares-probe/undamaged.log || \
+		{ grep "^FAIL" $(OWN_DIR)/spares-probe/undamaged.log; \
+		echo "FAIL  spares probe: the undamaged layout fails the check"; exit 1; }
+	$(OWN_PYTHON) scripts/own/spares_probe.py --def $(OWN_DEF) --output-dir $(OWN_DIR)/spares-probe $(OWN_LEF_ARGS)
+	@failed=0; \
+	for damage in $(SPARES_PROBE_DAMAGES); do \
+		copy=$(OWN_DIR)/spares-probe/$$damage; \
+		echo "Checking the copy with the damage $$damage, log in $$copy.log"; \
+		$(OWN_PYTHON) scripts/own/spares.py --def $$copy.def --config flow/config.mk $(OWN_LEF_ARGS) \
+			> $$copy.log; status=$$?; \
+		if [ $$status -ne 0 ] && grep -E -f $$copy.expect $$copy.log; then \
+			echo "PASS  spares probe $$damage: the check fails and names the damage"; rm -f $$copy.def; \
+		else \
+			echo "FAIL  spares probe $$damage: the check exited $$status without naming the damage"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]
