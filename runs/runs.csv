@@ -64,3 +64,4 @@ signoff-14,2026-12-25,70f5c9b,sign-off,0.0387,0.0,0.0073,29,0,13169,79258,make s
 release-9,2026-12-25,c850aa2,sign-off --release,0.0387,0.0,0.0073,29,0,13169,79258,signoff-14's layout under the release bars: SIGNOFF PASS (28 passed); record 29 of 29
 drc-seeds-14,2026-12-25,70f5c9b,sign-off --only drc --seed 1-4,,,,,0,,,signoff-14's GDS: four more DRC draws each passed with 0 judged markers; with the default draw 331 of 594 windows covered (scripts/drc_windows.py)
 ci-14,2026-12-25,c850aa2,make test,,,,,,,,.ci/run in a clean clone with an empty home: 4 passed, 0 failed
+trial-fence,2026-12-25,12f8cc0,placement,0.0418,0.0,,,,,,placement-only trial: the estimator's second fence box cut to (224.3 118) to (230.5 167); setup at placement +41.8 ps against +16.0; legalized HPWL 703882 um against 699650 (+0.6%); box kept; runs/trial-fence.rst
