@@ -13,19 +13,19 @@ ulva_tka,bench_one_bank_group_cycles,256
 ulva_tka,bench_out_of_order_group_cycles,256
 ulva_tka,bench_stalls,4
 ulva_tka,bench_window_load_cycles,1056
-ulva_tka,cell_area_um2,13168.7
+ulva_tka,cell_area_um2,13306.3
 ulva_tka,core_area_um2,55057.8
 ulva_tka,die_area_um2,57112.5
 ulva_tka,excepted_endpoints,522
 ulva_tka,exceptions,10
-ulva_tka,hold_slack_ns,0.007271
+ulva_tka,hold_slack_ns,0.009369
 ulva_tka,max_delays_ns,15.9375
 ulva_tka,period_ns,0.9375
-ulva_tka,power_mw,101.706
-ulva_tka,setup_slack_ns,0.038682
+ulva_tka,power_mw,101.988
+ulva_tka,setup_slack_ns,0.024482
 ulva_tka,synth_cells,63812
 ulva_tka,timed_endpoints,75776
-ulva_tka,wire_length_um,745686
+ulva_tka,wire_length_um,749060
 ulva_tka_eco1,bench_conflict_free_group_cycles,256
 ulva_tka_eco1,bench_conflicts,406
 ulva_tka_eco1,bench_full_end_ns,6301.95
