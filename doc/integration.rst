@@ -5,12 +5,48 @@ Ulva-TKA integration
 SRAM macros, its power grid up to M9 and its clock trees inside. You place it
 as a hard macro and connect three streams, an APB port, two clocks, two
 resets, the scan ports and the supplies. The views and figures in this guide
-are those of release 1.4, from run signoff-14, a build of commit 70f5c9b
+are those of release 1.5, from run signoff-15, a build of commit e9ec35e
 from a clean checkout, in which the sign-off command gave SIGNOFF PASS and
-every one of the project's own checks passed. Release 1.4 carries revision 2
+every one of the project's own checks passed. Release 1.5 carries revision 2
 of the design (the Ulva-TKA interface, section Revisions). The figures that
 a later layout can change are collected under `Figures for integration`_,
 each with the run that produced it.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's design, floorplan and placement with 48
+groups of spare cells added before the clock tree is built (the
+specification, section Spare cells), so that a later revision can be made
+on metal only. The groups hold 768 cells (672 spares and 96 tie cells):
+inverters, NAND2, NOR2, AOI21, OAI21, AOI22, XOR2, BUFx4 and one flop a
+group on the free-running clock. Every spare input is tied, every spare
+output is open, and no spare is on a scan chain. The clock tree and every
+wire were built again around them, so if you integrated release 1.4 you
+must take again:
+
+- The GDS, the netlist and the parasitics. The netlist holds the 768 spare
+  cells (``spare_g00_*`` to ``spare_g47_*``) and about 300 more clock
+  buffers. A spare cell drives nothing, so a netlist check at the chip
+  that flags unloaded or constant cells must take them out by name.
+- The timing views and constraints. The three Liberty models have the same
+  842 pins and 1,678 arcs as release 1.4's, with new tables (the block's
+  cell area rose by 138 um2). In the SDC files 1,668 of the 1,670 port
+  delays moved, by at most 12.3 ps at SS, 8.7 ps at TT and 6.5 ps at FF,
+  because the mean clock arrival at the registers rose from 365 to 377 ps
+  at SS.
+
+Nothing changes at the pins. The abstract (``ulva_tka.lef``) is byte for
+byte the same as release 1.4's (``make handoff-compare``), so the
+floorplan, the pins, the blockages and the supply connections of the chip
+need no change. The placement before the spares go in is release 1.4's,
+and the spare flops are on no chain, so the scan chains and their order are
+release 1.4's too. Hold in the hand-off sessions without the port drive is
++9.4 ps at FF (release 1.4: +8.0 ps), +14.3 ps at TT and +17.3 ps at SS.
+The register map and the function are release 1.4's, and ``ID`` still reads
+0x544B4102. A later revision made on metal with these spares changes only
+V1 to M7 in the GDS, the netlist, the parasitics and the timing views; the
+cells, their places and the abstract stay as they are.
 
 Release 1.4
 -----------
@@ -72,7 +108,7 @@ Hand-off views
 ``build/flow/handoff/`` and the log of each session to
 ``build/flow/handoff_logs/``. It takes the parasitics from the sign-off
 extraction, so ``make signoff`` must run first. The views described here were
-written in signoff-14.
+written in signoff-15.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +422,7 @@ inverts its data. The chain lengths and the chains that invert are given under
 
 The project's scan shift simulation of the routed netlist, without cell
 delays and with a 5 ns clock, passed every bit through all 16 chains in
-signoff-14. Shift timing at 200 MHz rests on the sign-off of the shift mode.
+signoff-15. Shift timing at 200 MHz rests on the sign-off of the shift mode.
 Capture, with ``test_mode`` high and ``scan_en`` low, is neither a timed mode
 nor simulated, and no test patterns are part of the hand-off.
 
@@ -434,73 +470,73 @@ specified macro powers.
      - Value
      - Run
    * - Worst setup slack at SS, both modes
-     - +38.7 ps
-     - signoff-14, sign-off
+     - +24.5 ps
+     - signoff-15, sign-off
    * - Worst hold slack at FF, both modes
-     - +7.3 ps
-     - signoff-14, sign-off
+     - +9.4 ps
+     - signoff-15, sign-off
    * - Worst slack in the timing model sessions, without port drive
-     - setup +38.4 ps at SS, hold +8.0 ps at FF, +15.8 ps at TT and +27.2 ps
+     - setup +24.4 ps at SS, hold +9.4 ps at FF, +14.3 ps at TT and +17.3 ps
        at SS. The hold repair on the routed layout works against ideal
        input edges, so no input needs the assumed BUFx4 driver.
-     - signoff-14, hand-off
+     - signoff-15, hand-off
    * - ``clk`` insertion delay to all registers (mean), SS and FF
-     - 365 ps, 194 ps
-     - signoff-14, clock report
+     - 377 ps, 200 ps
+     - signoff-15, clock report
    * - ``pclk`` insertion delay to all registers (mean), SS and FF
-     - 105 ps, 55 ps
-     - signoff-14, clock report
+     - 116 ps, 60 ps
+     - signoff-15, clock report
    * - ``clk`` skew at SS
-     - 41.5 ps
-     - signoff-14, sign-off
+     - 42.1 ps
+     - signoff-15, sign-off
    * - Port registers against the mean clock arrival, SS
-     - within 20.7 ps
-     - signoff-14, sign-off
+     - within 16.9 ps
+     - signoff-15, sign-off
    * - Standard-cell power at SS, workload
-     - 32.2 mW (clock 10.2, registers 11.1, logic 11.0)
-     - signoff-14, sign-off
+     - 32.5 mW (clock 10.6, registers 11.1, logic 10.8)
+     - signoff-15, sign-off
    * - Macro power at SS, workload
      - 69.5 mW, estimate (from the kit's typical views and the specified
        macro powers)
-     - signoff-14, sign-off
+     - signoff-15, sign-off
    * - Block power at SS, workload
-     - 101.7 mW, estimate
-     - signoff-14, sign-off
+     - 102.0 mW, estimate
+     - signoff-15, sign-off
    * - Standard-cell power at TT, full load
-     - 37.5 mW (clock 12.8)
-     - signoff-14, own check
+     - 38.0 mW (clock 13.3)
+     - signoff-15, own check
    * - Standard-cell power at TT, idle
-     - 1.99 mW, 5.3% of full load (limit 15%)
-     - signoff-14, own check
+     - 2.33 mW, 6.1% of full load (limit 15%)
+     - signoff-15, own check
    * - Specified macro power for IR analysis
      - 8 mW for each of the four 256x256, 4 mW for the 64x256, 3 mW for
        each of the two 64x64, all estimates
      - specification
    * - Static drop at SS on ``VDD``
      - 11.6 mV (1.84%), estimate
-     - signoff-14, sign-off
+     - signoff-15, sign-off
    * - Static drop at SS on ``VSS``
      - 9.4 mV (1.49%), estimate
-     - signoff-14, sign-off
+     - signoff-15, sign-off
    * - Static drop left for the chip within the specification's limit
      - 1.0 mV (0.16%) on ``VDD``, 3.2 mV (0.51%) on ``VSS``, estimates
-     - from signoff-14
+     - from signoff-15
    * - Scan chain lengths
      - 82 flops in chain 0, 1,126 in chains 1, 3, 5, 7, 9, 11 and 13, and
        1,127 in chains 2, 4, 6, 8, 10, 12, 14 and 15
-     - signoff-14, own check
+     - signoff-15, own check
    * - Chains that invert their data
      - 2, 4, 6, 8, 10, 12, 14 and 15
-     - signoff-14, own check
+     - signoff-15, own check
    * - Cycles per group, workload with bank conflicts
      - 256
-     - signoff-14, testbench ``workload``
+     - signoff-15, testbench ``workload``
    * - Cycles per group without bank conflicts
      - 256
-     - signoff-14, testbench ``conflict_free``
+     - signoff-15, testbench ``conflict_free``
    * - Window load into an idle engine
      - 1,056 cycles
-     - signoff-14, testbench ``workload``
+     - signoff-15, testbench ``workload``
 
 What was not checked
 --------------------

@@ -847,10 +847,13 @@ spans the whole core, so every unit region has groups, and the 2 um
 between the 28 um aim and the 30 um limit leaves room for legalization
 and for cells that later stages add.
 
-On release 1.4's placement this gave 48 groups (33 lattice points, 4 at
-the ports and the register block, 11 that reach the rest), 768 cells,
-which is 0.97% of the 79,258 logic cells, and a largest distance of
-28.9 um. A group's cells stood within 3.9 um of its position.
+On release 1.4's placement, which release 1.5 keeps, this gives 48 groups
+(33 lattice points, 4 at the ports and the register block, 11 that reach
+the rest) and 768 cells, of which 672 are spares and 96 ties. On release
+1.5's final layout (run signoff-15) that is 0.96% of its 80,020 logic
+cells, the furthest logic cell (a hold buffer, ``hold20788``) lies 28.9 um
+from its nearest group, and a group's cells stand within 3.9 um of its
+position.
 
 Every input of a spare logic cell is tied through the group's own tie
 cells: the inputs of the NOR2 and the OAI21 to the TIEHI, and all others,
@@ -871,8 +874,10 @@ uses is therefore an unscanned register, which that revision lists. The
 48 flops are sinks of the free-running branch spread over the whole core,
 where that branch otherwise serves control, ingest and the port
 registers, so most of them need leaves of their own. They are register
-sinks in the skew window like any other register, and the release's run
-gives their cost in skew and clock power.
+sinks in the skew window like any other register. Section Clock structure
+gives their cost: the tree grew by about 300 buffers, its mean arrival
+at SS by 11.7 ps and the clock power at TT by 0.5 mW, while the skew moved
+from 41.5 to 42.1 ps.
 
 The groups go in once the fences are taken away, before the clock tree is
 built. Each group is created at its point, and the detailed placer
@@ -989,17 +994,29 @@ Scan chains are stitched branch by branch and, within a branch, clock net
 by clock net, so that neighbours in a chain share a clock gate or a leaf and
 see little skew.
 
+The 48 spare flops (section Spare cells) are sinks of the free-running
+branch, which has 1,561 sinks in release 1.5. They stand all over the
+core, where the branch otherwise serves control, ingest and the port
+registers, so the tree builder gave 47 of them a leaf of their own, 7 to 9
+buffers below ``clk``, and built 3,418 buffers where it built 3,117 on
+release 1.4's placement. At SS the spare flops arrive at 366.5 to 392.2 ps,
+inside the block's spread, so neither end of the skew is a spare. The tree
+as a whole came out later: its mean arrival at SS rose from 365.1 to
+376.8 ps, most of it in the gather branch (364.0 to 391.1 ps). The clock
+stage balances the registers to a 40 ps window and does not pull the
+branch means together, so the gather branch stayed late within it. The
+clock network's power at TT rose from 12.8 to 13.3 mW.
+
 The table gives the insertion delay (mean arrival at the register clock
 pins, midway between early and late) and the skew of each branch, from run
-signoff-14 (``make clock-report``'s script on that run's final layout and
-parasitics). The branch means at SS lie within 16.9 ps of each other. QK's
-branch has the widest skew, 41.4 ps at SS, and holds both ends of the
-block's spread: its softmax registers ``u_exp1.product7`` are the earliest
-(349.9 ps) and its dot-product outputs in the KV channel the latest (391.3
-ps). The sign-off reads 41.5 ps of skew at SS, against the 51 ps goal
-(release 1.3: 57.4 ps, release 1.1: 116 ps). The tree builder gives a
-largest register clock slew of 44.2 ps at SS, and the routed tree 34.3 ps
-after the clock stage (flow extraction).
+signoff-15 (``make clock-report``'s script on that run's final layout and
+parasitics). The branch means at SS lie within 22.3 ps of each other, from
+PV's 368.8 ps to gather's 391.1 ps. The earliest registers are PV's
+(361.3 ps) and the latest gather's (403.5 ps). The sign-off reads 42.1 ps
+of skew at SS, against the 51 ps goal (release 1.4: 41.5 ps, release 1.3:
+57.4 ps, release 1.1: 116 ps). The tree builder gives a largest register
+clock slew of 43.0 ps at SS, and the routed tree 36.5 ps after the clock
+stage (flow extraction).
 
 .. list-table::
    :header-rows: 1
@@ -1010,60 +1027,59 @@ after the clock stage (flow extraction).
      - SS skew (ps)
      - FF mean (ps)
      - FF skew (ps)
-   * - free-running ``clk``
-     - 1,513
-     - 369
-     - 26
-     - 201
-     - 17
+   * - free-running ``clk``, with the spare flops
+     - 1,561
+     - 378
+     - 30
+     - 205
+     - 31
    * - estimator
      - 776
-     - 361
-     - 27
-     - 196
-     - 16
+     - 369
+     - 24
+     - 198
+     - 12
    * - sorter
      - 1,440
-     - 375
-     - 30
-     - 198
+     - 379
+     - 28
+     - 196
      - 16
    * - gather, with the KV banks
      - 4,060
-     - 364
-     - 34
-     - 194
-     - 22
+     - 391
+     - 24
+     - 213
+     - 18
    * - QK, with the query RAMs' read port
      - 5,111
-     - 368
-     - 41
-     - 196
-     - 25
+     - 372
+     - 33
+     - 199
+     - 20
    * - PV
      - 4,001
-     - 358
-     - 32
-     - 189
-     - 19
+     - 369
+     - 23
+     - 190
+     - 13
    * - ``pclk``
      - 87
-     - 105
-     - 3
-     - 55
-     - 3
+     - 116
+     - 11
+     - 60
+     - 6
    * - ``clk``, all branches
-     - 16,901
-     - 365
-     - 41
-     - 194
-     - 29
+     - 16,949
+     - 377
+     - 42
+     - 200
+     - 38
 
-The macro clock pins arrive at 368.9 to 399.0 ps at SS. The first query
-RAM's read clock (399.0 ps) and two KV banks (394.0 and 395.8 ps) arrive
-after the latest register; the sign-off's skew leaves macro pins out, and
-their paths are timed with these arrivals.
+The macro clock pins arrive at 367.7 to 427.0 ps at SS. The four KV banks
+(406.9 to 427.0 ps) arrive after the latest register; the sign-off's skew
+leaves macro pins out, and their paths are timed with these arrivals.
 
-The clock network takes 34.3% (12.8 of 37.5 mW) of the standard-cell power
-at TT in the workload's full-load window (signoff-14, own power check;
-release 1.1: 14.0 mW).
+The clock network takes 35.1% (13.3 of 38.0 mW) of the standard-cell power
+at TT in the workload's full-load window (signoff-15, own power check;
+release 1.4: 12.8 mW, release 1.1: 14.0 mW).
