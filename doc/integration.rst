@@ -548,8 +548,7 @@ antenna check does not apply to this kit, so antenna effects on the nets
 that cross the block's edge are unchecked.
 
 The sign-off command's DRC runs its deck on a sample of 119 of the die's 594
-windows a run. On release 1.0's GDS the default draw and six more found no
-marker in the rules it judges. On release 1.4's GDS (signoff-14) the default
-draw and four more seeds covered 331 of the 594 windows and found no marker
-in a judged rule. The other 263 windows have not been checked, and 14 rules
-that stock blocks also break (109,843 markers in signoff-14) are not judged.
+windows a run. On release 1.5's GDS (signoff-15) the default draw and 5
+more seeds covered 359 of the 594 windows and found no marker in a judged
+rule. The other 235 windows have not been checked, and 14 rules that stock
+blocks also break (106,812 to 109,709 markers a draw) are not judged.

@@ -65,3 +65,7 @@ release-9,2026-12-25,c850aa2,sign-off --release,0.0387,0.0,0.0073,29,0,13169,792
 drc-seeds-14,2026-12-25,70f5c9b,sign-off --only drc --seed 1-4,,,,,0,,,signoff-14's GDS: four more DRC draws each passed with 0 judged markers; with the default draw 331 of 594 windows covered (scripts/drc_windows.py)
 ci-14,2026-12-25,c850aa2,make test,,,,,,,,.ci/run in a clean clone with an empty home: 4 passed, 0 failed
 trial-fence,2026-12-25,12f8cc0,placement,0.0418,0.0,,,,,,placement-only trial: the estimator's second fence box cut to (224.3 118) to (230.5 167); setup at placement +41.8 ps against +16.0; legalized HPWL 703882 um against 699650 (+0.6%); box kept; runs/trial-fence.rst
+signoff-15,2026-12-25,e9ec35e,sign-off,0.0245,0.0,0.0094,17,0,13306,80788,make signoff from a clean clone with --record: SIGNOFF PASS (27 passed); every own check passed (spares 48 groups of 16 cells and furthest logic cell 28.87 um; hold buffers 6972; clock power 13.3 mW; sorter wirelength 0 nets; loadless 0); equivalence-final EQUIVALENT; clock skew 42.1 ps; wire 749060 um; runs/signoff-15.rst
+release-10,2026-12-25,cf45bd9,sign-off --release,0.0245,0.0,0.0094,17,0,13306,80788,signoff-15's layout under the release bars: SIGNOFF PASS (28 passed); record 29 of 29
+ci-15,2026-12-25,4c88415,make test,,,,,,,,.ci/run in a clean clone with an empty home: 4 passed and 0 failed
+clock-probe-15,2026-12-25,e9ec35e,clock-probe,,,,,,,,make clock-probe on release 1.4's and on signoff-15's routed layout: the clock stage stopped with FLW-0997 on the one damaged held net both times
