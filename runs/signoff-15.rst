@@ -254,11 +254,11 @@ DRC windows
 -----------
 
 The sign-off's deck ran on 119 of the die's 594 windows in this run. On the
-same GDS the drc group ran 5 more times, with seeds 26, 22, 1, 38 and 32,
+same GDS the drc group ran 8 more times, with seeds 26, 22, 1, 38, 32, 40, 43 and 3,
 each with an ``--out`` of its own (``signoff run signoff/ulva_tka.toml
 --only drc --seed N``), started as soon as the GDS existed and run two to
 five at a time. Each passed with 0 judged markers, and
-``scripts/drc_windows.py`` counted the windows that the 6 draws
+``scripts/drc_windows.py`` counted the windows that the 9 draws
 covered::
 
    signoff-15 (default draw): 119 windows, 119 not covered before, 119 in all
@@ -267,7 +267,10 @@ covered::
    seed 1: 119 windows, 39 not covered before, 304 in all
    seed 38: 119 windows, 30 not covered before, 334 in all
    seed 32: 119 windows, 25 not covered before, 359 in all
-   covered 359 of 594 windows
+   seed 40: 119 windows, 19 not covered before, 378 in all
+   seed 43: 119 windows, 16 not covered before, 394 in all
+   seed 3: 119 windows, 12 not covered before, 406 in all
+   covered 406 of 594 windows
 
 The seeds were picked, not taken in turn. A draw of each seed from 0 to
 47 was started on this layout's GDS (seeds 0 to 29 on the identical
@@ -276,9 +279,9 @@ windows were counted with the same reading, and the seeds that added the
 most windows were run in full. The 48 seeds together reach only 500 of the
 594 windows, so the remaining windows are drawn rarely, and each further
 draw added fewer: the last ones 10 to 25 windows for about 45 minutes of
-three cores. No draw found a marker in a judged rule. 235 windows were
+three cores. No draw found a marker in a judged rule. 188 windows were
 not checked before the release, and the 14 rules that stock blocks also
-break (106,812 to 109,709 markers a draw) are not judged.
+break (105,539 to 109,709 markers a draw) are not judged.
 
 Clock stage probe
 -----------------
@@ -305,6 +308,16 @@ that the sorter-net stage's probe damages. Its damage is crude: with the
 stop taken out of a copy of the stage, the routing check and the
 extraction also failed on it, so this probe does not show the stop alone
 catching a small change that stays connected.
+
+A ``make clock-report THREADS=4`` in this run's build, during the
+``--release`` run, started synthesis again there, because the thread
+count is part of the synthesis command and so of its input hash. It was
+stopped within seconds. It had emptied ``build/flow/synth/`` and rewritten
+the synthesis stamp, but no layout file and not ``build/flow/synth.v``,
+which the sign-off reads. The folder and the stamp were restored from the
+other clean build of the same inputs, and the clock report, the picture
+and the probes were then run with ``THREADS=8`` and the final DEF or the
+routed DEF held as up to date (``make -o``).
 
 Not checked
 -----------

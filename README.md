@@ -91,7 +91,7 @@ row says so.
 | Outline | 1.2:1, die fixed at RTL freeze | die 261.792 x 218.160 um (57,113 um2) | unchanged |
 | Macro area | at least 13,196 um2 | 13,196 um2 | unchanged |
 | Cells | about 50,000, ceiling 100,000 | 63,812 synthesized, 79,258 placed | 63,812 synthesized; 80,020 placed with scan, tree and hold buffers (taps and fill not counted), and the 768 spare cells apart (80,788 in the sign-off's count) |
-| DRC, LVS, router markers | clean | 0 judged markers in 331 windows of five draws, clean, 0 | 0 judged markers in 359 of 594 windows (6 draws of 119), clean, 0 |
+| DRC, LVS, router markers | clean | 0 judged markers in 331 windows of five draws, clean, 0 | 0 judged markers in 406 of 594 windows (9 draws of 119), clean, 0 |
 | Equivalence of the final netlist | | sign-off, own proof | sign-off, own proof (`make equivalence-final`) EQUIVALENT, with the spares in the netlist |
 | Scan | 16 chains, shift at 200 MHz | 82 and 15 x 1,126 or 1,127 flops | the same chains, shift simulation passes (own check) |
 | Power at SS, workload | | 101.7 mW (estimate) | 102.0 mW, 69.5 mW of it the macros (estimate) |
@@ -126,9 +126,9 @@ Open:
 
 - DRC is judged on samples: the sign-off command's deck runs on 119 of the
   die's 594 windows in a run, and 14 rules that stock blocks also break
-  (106,812 to 109,709 markers a draw) are not judged. On release 1.5's GDS
-  the default draw and 5 more seeds covered 359 of the 594 windows,
-  with no judged marker. 235 windows have not been checked. The draws of seeds
+  (105,539 to 109,709 markers a draw) are not judged. On release 1.5's GDS
+  the default draw and 8 more seeds covered 406 of the 594 windows,
+  with no judged marker. 188 windows have not been checked. The draws of seeds
   0 to 47 together reach only 500 of the 594, so the rest are rarely drawn
   (`runs/signoff-15.rst`).
 - No metal-only revision has been made with the spares, so their use (the
