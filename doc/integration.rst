@@ -548,7 +548,7 @@ antenna check does not apply to this kit, so antenna effects on the nets
 that cross the block's edge are unchecked.
 
 The sign-off command's DRC runs its deck on a sample of 119 of the die's 594
-windows a run. On release 1.5's GDS (signoff-15) the default draw and 8
-more seeds covered 406 of the 594 windows and found no marker in a judged
-rule. The other 188 windows have not been checked, and 14 rules that stock
-blocks also break (105,539 to 109,709 markers a draw) are not judged.
+windows a run. On release 1.5's GDS (signoff-15) the default draw and 12
+more seeds covered 439 of the 594 windows and found no marker in a judged
+rule. The other 155 windows have not been checked, and 14 rules that stock
+blocks also break (105,539 to 111,020 markers a draw) are not judged.

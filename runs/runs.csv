@@ -69,3 +69,4 @@ signoff-15,2026-12-25,e9ec35e,sign-off,0.0245,0.0,0.0094,17,0,13306,80788,make s
 release-10,2026-12-25,cf45bd9,sign-off --release,0.0245,0.0,0.0094,17,0,13306,80788,signoff-15's layout under the release bars: SIGNOFF PASS (28 passed); record 29 of 29
 ci-15,2026-12-25,4c88415,make test,,,,,,,,.ci/run in a clean clone with an empty home: 4 passed and 0 failed
 clock-probe-15,2026-12-25,e9ec35e,clock-probe,,,,,,,,make clock-probe on release 1.4's and on signoff-15's routed layout: the clock stage stopped with FLW-0997 on the one damaged held net both times
+drc-seeds-15,2026-12-25,e9ec35e,sign-off --only drc --seed (12 seeds),,,,,0,,,signoff-15's GDS: twelve more DRC draws (seeds 26 22 1 38 32 40 43 3 33 28 36 15) each passed with 0 judged markers; with the default draw 439 of 594 windows covered (scripts/drc_windows.py); runs/signoff-15.rst

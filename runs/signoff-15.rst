@@ -254,11 +254,11 @@ DRC windows
 -----------
 
 The sign-off's deck ran on 119 of the die's 594 windows in this run. On the
-same GDS the drc group ran 8 more times, with seeds 26, 22, 1, 38, 32, 40, 43 and 3,
+same GDS the drc group ran 12 more times, with seeds 26, 22, 1, 38, 32, 40, 43, 3, 33, 28, 36 and 15,
 each with an ``--out`` of its own (``signoff run signoff/ulva_tka.toml
 --only drc --seed N``), started as soon as the GDS existed and run two to
 five at a time. Each passed with 0 judged markers, and
-``scripts/drc_windows.py`` counted the windows that the 9 draws
+``scripts/drc_windows.py`` counted the windows that the 13 draws
 covered::
 
    signoff-15 (default draw): 119 windows, 119 not covered before, 119 in all
@@ -270,7 +270,11 @@ covered::
    seed 40: 119 windows, 19 not covered before, 378 in all
    seed 43: 119 windows, 16 not covered before, 394 in all
    seed 3: 119 windows, 12 not covered before, 406 in all
-   covered 406 of 594 windows
+   seed 33: 119 windows, 10 not covered before, 416 in all
+   seed 28: 119 windows, 9 not covered before, 425 in all
+   seed 36: 119 windows, 7 not covered before, 432 in all
+   seed 15: 119 windows, 7 not covered before, 439 in all
+   covered 439 of 594 windows
 
 The seeds were picked, not taken in turn. A draw of each seed from 0 to
 47 was started on this layout's GDS (seeds 0 to 29 on the identical
@@ -278,10 +282,10 @@ rebuild's) and stopped once its windows were cut, a few minutes each; its
 windows were counted with the same reading, and the seeds that added the
 most windows were run in full. The 48 seeds together reach only 500 of the
 594 windows, so the remaining windows are drawn rarely, and each further
-draw added fewer: the last ones 10 to 25 windows for about 45 minutes of
-three cores. No draw found a marker in a judged rule. 188 windows were
+draw added fewer: the last four added 7 to 10 windows each, for 25 to 35
+minutes of three or four cores a draw. No draw found a marker in a judged rule. 155 windows were
 not checked before the release, and the 14 rules that stock blocks also
-break (105,539 to 109,709 markers a draw) are not judged.
+break (105,539 to 111,020 markers a draw) are not judged.
 
 Clock stage probe
 -----------------

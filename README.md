@@ -42,7 +42,7 @@ their bounds).
 | 1.2 | 92f8419 (its layout inputs are those of b01dabd, built in run `signoff-12`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 36 swapped to SLVT in place, none moved, and only the 213 nets that the patch touches routed again. |
 | 1.3 | d67f634 (its layout inputs are those of 5dbbdf5, built in run `signoff-13`) | Revision 2 in `rtl/` and `tb/`, laid out anew: the clock tree built among unfenced registers, with buffers ahead of early macro clock pins and without the result port clocking; the tie cells that the scan swap left without a load removed; a stage that moves a cell of each sorter net over 1.3 on the routed layout. The abstract is byte for byte release 1.2's. Not signed off: clock skew 57.4 ps against 51. |
 | 1.4 | 0c85e88 (its layout inputs are those of 70f5c9b, built in run `signoff-14`) | The clock leaves balanced twice: by buffer sizes at the tree stage, and on the extracted routed tree by a new clock stage that resizes buffers on short nets, puts delay buffers after leaves that stay early and routes only the changed clock nets. Clock skew 41.5 ps at SS. The abstract is byte for byte release 1.3's. SIGNOFF PASS. |
-| 1.5 | RELEASE_COMMIT (its layout inputs are those of e9ec35e, built in run `signoff-15`) | 48 spare-cell groups in the base layers, placed by query after the fences go and before the tree: four inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, XOR2, BUFx4 and a flop on the free-running clock each, with their own ties; every logic cell within 28.9 um of a group. A new own check and its probe, and a probe of the clock stage. The abstract is byte for byte release 1.4's. SIGNOFF PASS. |
+| 1.5 | the commit that adds this row (its layout inputs are those of e9ec35e, built in run `signoff-15`) | 48 spare-cell groups in the base layers, placed by query after the fences go and before the tree: four inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, XOR2, BUFx4 and a flop on the free-running clock each, with their own ties; every logic cell within 28.9 um of a group. A new own check and its probe, and a probe of the clock stage. The abstract is byte for byte release 1.4's. SIGNOFF PASS. |
 
 Each release builds from a clean checkout of the commit named for its
 layout inputs with `make signoff` and `make handoff`: release 1.0 was
@@ -91,7 +91,7 @@ row says so.
 | Outline | 1.2:1, die fixed at RTL freeze | die 261.792 x 218.160 um (57,113 um2) | unchanged |
 | Macro area | at least 13,196 um2 | 13,196 um2 | unchanged |
 | Cells | about 50,000, ceiling 100,000 | 63,812 synthesized, 79,258 placed | 63,812 synthesized; 80,020 placed with scan, tree and hold buffers (taps and fill not counted), and the 768 spare cells apart (80,788 in the sign-off's count) |
-| DRC, LVS, router markers | clean | 0 judged markers in 331 windows of five draws, clean, 0 | 0 judged markers in 406 of 594 windows (9 draws of 119), clean, 0 |
+| DRC, LVS, router markers | clean | 0 judged markers in 331 windows of five draws, clean, 0 | 0 judged markers in 439 of 594 windows (13 draws of 119), clean, 0 |
 | Equivalence of the final netlist | | sign-off, own proof | sign-off, own proof (`make equivalence-final`) EQUIVALENT, with the spares in the netlist |
 | Scan | 16 chains, shift at 200 MHz | 82 and 15 x 1,126 or 1,127 flops | the same chains, shift simulation passes (own check) |
 | Power at SS, workload | | 101.7 mW (estimate) | 102.0 mW, 69.5 mW of it the macros (estimate) |
@@ -126,9 +126,9 @@ Open:
 
 - DRC is judged on samples: the sign-off command's deck runs on 119 of the
   die's 594 windows in a run, and 14 rules that stock blocks also break
-  (105,539 to 109,709 markers a draw) are not judged. On release 1.5's GDS
-  the default draw and 8 more seeds covered 406 of the 594 windows,
-  with no judged marker. 188 windows have not been checked. The draws of seeds
+  (105,539 to 111,020 markers a draw) are not judged. On release 1.5's GDS
+  the default draw and 12 more seeds covered 439 of the 594 windows,
+  with no judged marker. 155 windows have not been checked. The draws of seeds
   0 to 47 together reach only 500 of the 594, so the rest are rarely drawn
   (`runs/signoff-15.rst`).
 - No metal-only revision has been made with the spares, so their use (the
