@@ -42,7 +42,7 @@ their bounds).
 | 1.2 | 92f8419 (its layout inputs are those of b01dabd, built in run `signoff-12`) | Revision 2 (ID 0x544B4102): `CTRL` at 0x020 with `in_order`, which makes the gather scheduler read each head's keys in rank order. Made as a functional ECO on release 1.1's routed database: 76 cells added, 28 removed, 36 swapped to SLVT in place, none moved, and only the 213 nets that the patch touches routed again. |
 | 1.3 | d67f634 (its layout inputs are those of 5dbbdf5, built in run `signoff-13`) | Revision 2 in `rtl/` and `tb/`, laid out anew: the clock tree built among unfenced registers, with buffers ahead of early macro clock pins and without the result port clocking; the tie cells that the scan swap left without a load removed; a stage that moves a cell of each sorter net over 1.3 on the routed layout. The abstract is byte for byte release 1.2's. Not signed off: clock skew 57.4 ps against 51. |
 | 1.4 | 0c85e88 (its layout inputs are those of 70f5c9b, built in run `signoff-14`) | The clock leaves balanced twice: by buffer sizes at the tree stage, and on the extracted routed tree by a new clock stage that resizes buffers on short nets, puts delay buffers after leaves that stay early and routes only the changed clock nets. Clock skew 41.5 ps at SS. The abstract is byte for byte release 1.3's. SIGNOFF PASS. |
-| 1.5 | the commit that adds this row (its layout inputs are those of e9ec35e, built in run `signoff-15`) | 48 spare-cell groups in the base layers, placed by query after the fences go and before the tree: four inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, XOR2, BUFx4 and a flop on the free-running clock each, with their own ties; every logic cell within 28.9 um of a group. A new own check and its probe, and a probe of the clock stage. The abstract is byte for byte release 1.4's. SIGNOFF PASS. |
+| 1.5 | f8be8fa (its layout inputs are those of e9ec35e, built in run `signoff-15`) | 48 spare-cell groups in the base layers, placed by query after the fences go and before the tree: four inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, XOR2, BUFx4 and a flop on the free-running clock each, with their own ties; every logic cell within 28.9 um of a group. A new own check and its probe, and a probe of the clock stage. The abstract is byte for byte release 1.4's. SIGNOFF PASS. |
 
 Each release builds from a clean checkout of the commit named for its
 layout inputs with `make signoff` and `make handoff`: release 1.0 was
