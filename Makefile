@@ -10,6 +10,12 @@ SIGNOFF_OUT ?= build/signoff/ulva_tka
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?=
 
+# Revision 3, a metal-only ECO on release 1.5's final layout, and its sign-off
+ECO2_DIR ?= build/eco2
+ECO2_SOURCES := $(ECO2_DIR)/src
+ECO2_SIGNOFF_OUT ?= build/signoff/ulva_tka_eco2
+HANDOFF_ECO2 ?= eco2-handoff
+
 SYNTH_DIR := $(BUILD_DIR)/synth
 LAYOUT_DIR := $(BUILD_DIR)/layout
 RESULTS := $(LAYOUT_DIR)/results/asap7/ulva_tka/base
@@ -78,8 +84,8 @@ eco: $(BUILD_DIR)/eco.def
 sorter: $(BUILD_DIR)/sorter.def
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
-picture: $(BUILD_DIR)/layout.png
-handoff: $(HANDOFF_VIEWS)
+picture: $(BUILD_DIR)/layout.png $(ECO2_DIR)/layout.png
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_ECO2)
 
 # Each stage keeps a hash of its inputs' content and of its commands, so that
 # it is redone when they change and not when they are only touched.
@@ -205,10 +211,16 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 	$(LAYOUT_MAKE) do-gds
 	cp $(RESULTS)/6_final.gds $@
 
-# Picture of the routed layout, about 800 pixels wide
+# Picture of the routed layout, about 800 pixels wide, and revision 3's with
+# the spares that it uses marked
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def scripts/layout_image.tcl flow/config.mk
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(BUILD_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=800 \
 		FLOW_CONFIG=flow/config.mk \
+		openroad -exit scripts/layout_image.tcl
+
+$(ECO2_DIR)/layout.png: $(ECO2_DIR)/final.def scripts/layout_image.tcl flow/config.mk
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(ECO2_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=800 \
+		FLOW_CONFIG=flow/config.mk USED_SPARES=$(ECO2_DIR)/used_spares.txt \
 		openroad -exit scripts/layout_image.tcl
 
 # Hand-off views of the final layout
@@ -259,14 +271,19 @@ $(CLOCK_REPORT_DIR)/%.txt: $(BUILD_DIR)/final.def $(SIGNOFF_OUT)/parasitics/%.sp
 		$(call report_layout,$(CLOCK_REPORT_DIR)/$*.log,scripts/clock_report.tcl) || { tail -20 $(CLOCK_REPORT_DIR)/$*.log; exit 1; }
 	cat $@
 
-# Whole sign-off of the final layout, with the project's own checks and the
-# equivalence proof of the final netlist
-signoff: $(BUILD_DIR)/final.gds
+# Whole sign-off of release 1.5's final layout and of revision 3's, each
+# with the project's own checks and the equivalence proof of its final
+# netlist
+signoff: $(BUILD_DIR)/final.gds $(ECO2_DIR)/final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/ulva_tka.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) -D flow=$(BUILD_DIR) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) OWN_DEF=$(BUILD_DIR)/final.def OWN_ROUTED_DEF=$(BUILD_DIR)/final.def \
 		OWN_NETLIST=$(BUILD_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef || status=1;) \
 	$(MAKE) equivalence-final || status=1; \
+	$(SIGNOFF) run signoff/ulva_tka_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) \
+		-D flow=$(BUILD_DIR) -D eco=$(ECO2_DIR) || status=1; \
+	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) $(ECO2_OWN) || status=1;) \
+	$(MAKE) eco2-equivalence || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
@@ -310,13 +327,14 @@ SPREAD_DEF ?= $(BUILD_DIR)/placed.def
 sorter-spread: $(SPREAD_DEF)
 	python3 scripts/sorter_spread.py --def $(SPREAD_DEF) $(foreach lef,$(LEFS),--lef $(lef))
 
-# This release's hand-off views against an earlier release's, given as the
-# build folder that holds its handoff/ views: make handoff-compare REFERENCE=...
+# Revision 3's hand-off views against release 1.5's, or this build's
+# against an earlier release's, given as the build folder that holds its
+# handoff/ views: make handoff-compare REFERENCE=...
 REFERENCE ?=
 .PHONY: handoff-compare
 handoff-compare:
-	@test -n "$(REFERENCE)" || { echo "REFERENCE must name an earlier release's build folder"; exit 1; }
-	python3 -B scripts/compare_handoff.py $(REFERENCE) $(BUILD_DIR)
+	$(if $(REFERENCE),python3 -B scripts/compare_handoff.py $(REFERENCE) $(BUILD_DIR),\
+		python3 -B scripts/compare_handoff.py $(BUILD_DIR) $(ECO2_DIR))
 
 # The sorter-net stage's checks, seen failing on a copy of the repaired
 # layout in which one held net's wire changes
@@ -341,6 +359,110 @@ clock-probe: $(BUILD_DIR)/routed.def
 	$(LAYOUT_MAKE) WORK_HOME=$(abspath $(CLOCK_PROBE)) run RUN_SCRIPT=$(CURDIR)/scripts/probe_clock_eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_clock_probe > $(CLOCK_PROBE)/probe.log 2>&1 || { tail -20 $(CLOCK_PROBE)/probe.log; exit 1; }
 	grep "^probe:\|other nets changed" $(CLOCK_PROBE)/probe.log
+
+# Revision 3: the RTL and bench patches applied to copies, the patched RTL
+# synthesized by the same script as the equivalence reference, and the
+# change made on metal only from release 1.5's spare cells
+ECO2_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+ECO2_LAYOUT := $(ECO2_DIR)/layout
+ECO2_RESULTS := $(ECO2_LAYOUT)/results/asap7/ulva_tka/base
+ECO2_REPORTS := $(ECO2_LAYOUT)/reports/asap7/ulva_tka/base
+ECO2_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT RVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+ECO2_LAYOUT_MAKE = $(LAYOUT_MAKE) WORK_HOME=$(abspath $(ECO2_LAYOUT))
+
+.PHONY: eco2-sources eco2-synth eco2-patch eco2 eco2-final eco2-gds
+
+eco2-sources: $(ECO2_SOURCES)/done
+eco2-synth: $(ECO2_DIR)/synth.v
+eco2-patch: $(ECO2_DIR)/patch.tcl
+eco2: $(ECO2_DIR)/eco.def
+eco2-final: $(ECO2_DIR)/final.def
+eco2-gds: $(ECO2_DIR)/final.gds
+
+$(eval $(call input_hash,eco2_sources,$(RTL) tb/tb_ulva_tka.sv $(wildcard tb/macros/*.v) $(ECO2_PATCHES)))
+$(eval $(call input_hash,eco2_patch,scripts/spare_eco.py scripts/eco_logic.py eco/spares.toml))
+$(eval $(call input_hash,eco2_layout,flow/spare_eco.tcl flow/wire_shapes.tcl flow/config.mk flow/layer_rc.tcl \
+	constraints/ulva_tka_eco.sdc $(STAMPS)/layout.command))
+
+# Patched copies of the RTL and the bench
+$(ECO2_SOURCES)/done: $(STAMPS)/eco2_sources.hash
+	rm -rf $(ECO2_SOURCES)
+	mkdir -p $(ECO2_SOURCES)
+	cp -r rtl tb $(ECO2_SOURCES)/
+	cd $(ECO2_SOURCES) && for patch in $(abspath $(ECO2_PATCHES)); do \
+		patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# The patched RTL through the same synthesis script and settings
+$(ECO2_DIR)/synth.v: $(ECO2_SOURCES)/done FORCE
+	$(MAKE) --no-print-directory $(ECO2_DIR)/synth.v BUILD_DIR=$(ECO2_DIR) RTL_DIR=$(ECO2_SOURCES)/rtl \
+		ECO2_DIR=$(ECO2_DIR)/unused
+
+# The change mapped onto release 1.5's spare cells: the compare points that
+# differ from the patched RTL's netlist, each function on the nearest free
+# spare, and every reached compare point proved by an SMT solver
+$(ECO2_DIR)/patch.tcl: $(ECO2_DIR)/synth.v $(BUILD_DIR)/final.def $(STAMPS)/eco2_patch.hash
+	@echo "Mapping revision 3 onto the spare cells"
+	mkdir -p $(ECO2_DIR)/patch
+	python3 -B scripts/spare_eco.py --start $(BUILD_DIR)/final.v --start-def $(BUILD_DIR)/final.def \
+		--changed $(ECO2_DIR)/synth.v --plan eco/spares.toml --liberty $(ECO2_LIBERTY) \
+		--constant scan_en=0 --constant test_mode=0 --ignore 'port:scan_out.*' \
+		--cache $(ECO2_DIR)/patch/cells.json --summary $(ECO2_DIR)/patch.json --tcl $@.new \
+		--unscanned $(ECO2_DIR)/unscanned.txt --used $(ECO2_DIR)/used_spares.txt \
+		> $(ECO2_DIR)/patch.log 2>&1 || { tail -20 $(ECO2_DIR)/patch.log; exit 1; }
+	grep "differ\|register\|reconnect\| on spare_\|proved\|proofs\|spares and" $(ECO2_DIR)/patch.log
+	mv $@.new $@
+
+# The patch on release 1.5's final database, routed on metal only
+$(ECO2_DIR)/eco.def: $(ECO2_DIR)/patch.tcl $(BUILD_DIR)/final.def $(STAMPS)/eco2_layout.hash
+	@echo "Joining and routing the spare cells"
+	rm -rf $(ECO2_LAYOUT)
+	mkdir -p $(ECO2_RESULTS)
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/
+	ULVA_ECO2_START=$(abspath $(RESULTS)/6_final.odb) ULVA_ECO2_PATCH=$(abspath $<) \
+		$(ECO2_LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spare_eco
+	$(call export_layout,$(ECO2_RESULTS)/6_1_fill.odb,$@,$(ECO2_DIR)/eco.v) > $(ECO2_DIR)/eco_export.log 2>&1
+	cat $(ECO2_REPORTS)/6_0_spare.rpt
+
+# Final database, netlist, extraction and drop analysis of revision 3
+$(ECO2_DIR)/final.def: $(ECO2_DIR)/eco.def $(STAMPS)/final.hash
+	@echo "Recording the workload's activity on the revision 3 netlist"
+	$(MAKE) --no-print-directory own-power-activity OWN_NETLIST=$(ECO2_DIR)/eco.v OWN_DIR=$(ECO2_DIR)/workload \
+		OWN_BENCH=$(ECO2_SOURCES)/tb/tb_ulva_tka.sv
+	@echo "Writing the final layout of revision 3"
+	ULVA_WORKLOAD_SAIF=$(abspath $(ECO2_DIR)/workload/power/full.saif) $(ECO2_LAYOUT_MAKE) do-6_report
+	cp $(ECO2_RESULTS)/6_final.def $@
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_DIR)/final.v
+	cat $(ECO2_REPORTS)/6_final_timing.rpt
+
+$(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def
+	@echo "Writing the GDS of revision 3"
+	$(ECO2_LAYOUT_MAKE) do-gds
+	cp $(ECO2_RESULTS)/6_final.gds $@
+
+# Equivalence of revision 3's final netlist with the patched RTL, and its
+# hand-off views, by the same rules as release 1.5's in revision 3's folder
+ECO2_AS_BUILD = BUILD_DIR=$(ECO2_DIR) RTL_DIR=$(ECO2_SOURCES)/rtl SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+	ECO2_DIR=$(ECO2_DIR)/unused HANDOFF_ECO2= -o $(ECO2_DIR)/final.def -o $(ECO2_DIR)/final.gds
+
+.PHONY: eco2-equivalence eco2-handoff
+
+eco2-equivalence: $(ECO2_DIR)/final.def
+	$(MAKE) --no-print-directory equivalence-final $(ECO2_AS_BUILD)
+
+eco2-handoff: $(ECO2_DIR)/final.gds
+	$(MAKE) --no-print-directory handoff $(ECO2_AS_BUILD)
+
+# The own checks on revision 3's layout: the used spares and the new
+# register come from the ECO's record, and no sorter net may be longer than
+# in release 1.5
+ECO2_OWN = OWN_DEF=$(ECO2_DIR)/final.def OWN_ROUTED_DEF=$(ECO2_DIR)/final.def OWN_NETLIST=$(ECO2_DIR)/final.v \
+	OWN_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/TT.spef OWN_DIR=$(ECO2_DIR)/own-checks \
+	OWN_RTL="$(sort $(wildcard $(ECO2_SOURCES)/rtl/*.v))" OWN_BENCH=$(ECO2_SOURCES)/tb/tb_ulva_tka.sv \
+	OWN_FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def OWN_WIRELENGTH_REFERENCE=$(BUILD_DIR)/final.def \
+	OWN_SPARES_USED=$(ECO2_DIR)/patch.json OWN_UNSCANNED=$(ECO2_DIR)/unscanned.txt
 
 clean:
 	rm -rf $(BUILD_DIR)

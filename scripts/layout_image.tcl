@@ -97,6 +97,29 @@ if {[dict size $groups] == 0} {
 }
 puts "Marked [dict size $groups] spare groups"
 
+# Mark the spares that a revision uses, each with a square on M5 around the
+# cell, so that they stand out inside their group's mark
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set used_net [odb::dbNet_create $block used_spare_marks]
+    $used_net setSpecial
+    set used_wire [odb::dbSWire_create $used_net ROUTED]
+    set stream [open $::env(USED_SPARES)]
+    set names [split [string trim [read $stream]] \n]
+    close $stream
+    set used_margin [expr {round(1.0 * $dbu)}]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "used spare $name is not in $::env(LAYOUT_DEF)"
+        }
+        set box [$inst getBBox]
+        odb::dbSBox_create $used_wire [$tech findLayer M5] [expr {[$box xMin] - $used_margin}] \
+            [expr {[$box yMin] - $used_margin}] [expr {[$box xMax] + $used_margin}] \
+            [expr {[$box yMax] + $used_margin}] STRIPE
+    }
+    puts "Marked [llength $names] used spares"
+}
+
 # Draw the placed cells, the macros and the outlines without routing or
 # supply, which would cover them at this size. The detailed view must be on,
 # or cells a pixel wide or less are left out.
