@@ -50,12 +50,17 @@ own-utilization:
 own-slvt:
 	$(OWN_PYTHON) scripts/own/slvt_share.py --def $(OWN_DEF)
 
-# Shift a pattern through every chain of the netlist at 5 ns
+# Shift a pattern through every chain of the netlist at 5 ns. A revision
+# lists the registers that it built without scan, one a line with the RTL
+# register that each stands for.
+OWN_UNSCANNED ?=
+
 own-scan:
 	rm -rf $(OWN_DIR)/scan && mkdir -p $(OWN_DIR)/scan
 	$(OWN_PYTHON) scripts/own/sim_netlist.py $(OWN_NETLIST) $(OWN_DIR)/scan/netlist_sim.v
 	$(OWN_PYTHON) scripts/own/scan_chains.py trace --netlist $(OWN_NETLIST) \
-		--expected $(OWN_DIR)/scan/chains.tsv --plusargs $(OWN_DIR)/scan/plusargs.f
+		--expected $(OWN_DIR)/scan/chains.tsv --plusargs $(OWN_DIR)/scan/plusargs.f \
+		$(if $(OWN_UNSCANNED),--unscanned $(OWN_UNSCANNED))
 	@echo "Simulating the shift, log in $(OWN_DIR)/scan/shift.log"
 	$(OWN_PIN) $(call simulate_gates,$(OWN_DIR)/scan/shift.log,tb_scan_shift,\
 		tests/scan/tb_scan_shift.sv $(call OWN_GATE_FILES,scan),-f $(OWN_DIR)/scan/plusargs.f) \
@@ -115,9 +120,13 @@ own-power-ratio: own-power-activity
 		|| { tail -20 $(OWN_DIR)/power/power.log; exit 1; }
 	$(OWN_PYTHON) scripts/own/power_ratio.py judge --reports $(OWN_DIR)/power --clock-max-mw $(OWN_CLOCK_MAX_MW)
 
-# Routed length of the sorter's nets against their Steiner length
+# Routed length of the sorter's nets against their Steiner length, and
+# against an earlier layout's where a revision names one
+OWN_WIRELENGTH_REFERENCE ?=
+
 own-wirelength:
-	$(OWN_PYTHON) scripts/own/wirelength.py --def $(OWN_ROUTED_DEF) $(OWN_LEF_ARGS)
+	$(OWN_PYTHON) scripts/own/wirelength.py --def $(OWN_ROUTED_DEF) $(OWN_LEF_ARGS) \
+		$(if $(OWN_WIRELENGTH_REFERENCE),--reference $(OWN_WIRELENGTH_REFERENCE))
 
 # Standard-cell outputs that drive nothing
 own-loadless:
@@ -144,30 +153,40 @@ OWN_HOLD_BUFFERS_MAX ?= 6984
 own-hold-buffers:
 	$(OWN_PYTHON) scripts/own/hold_buffers.py $(OWN_NETLIST) --max $(OWN_HOLD_BUFFERS_MAX)
 
-# Spare-cell groups against the flow's settings
+# Spare-cell groups against the flow's settings, and against the ECO's
+# record of the spares that a revision uses
+OWN_SPARES_USED ?=
+OWN_SPARES_USED_ARG := $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED))
+
 own-spares:
-	$(OWN_PYTHON) scripts/own/spares.py --def $(OWN_DEF) --config flow/config.mk $(OWN_LEF_ARGS)
+	$(OWN_PYTHON) scripts/own/spares.py --def $(OWN_DEF) --config flow/config.mk $(OWN_LEF_ARGS) $(OWN_SPARES_USED_ARG)
 
 # Damage copies of the layout one way each and expect the spare check to
 # fail on every copy and to name the damage. The layout itself must pass
 # first, or a damage could hide behind an earlier failure. A copy is as
 # large as the layout, so it is kept only where the check misses its damage.
-SPARES_PROBE_DAMAGES := missing-cell loaded-output moved-input unclocked-flop removed-group
+# On a revision the first four damages go to a group that it leaves unused,
+# and a further copy goes with a record that leaves out one used spare.
+SPARES_PROBE_DAMAGES := missing-cell loaded-output moved-input unclocked-flop removed-group \
+	$(if $(OWN_SPARES_USED),unlisted-spare)
 
 spares-probe:
 	rm -rf $(OWN_DIR)/spares-probe && mkdir -p $(OWN_DIR)/spares-probe
 	@echo "Checking the undamaged layout, log in $(OWN_DIR)/spares-probe/undamaged.log"
 	@$(OWN_PYTHON) scripts/own/spares.py --def $(OWN_DEF) --config flow/config.mk $(OWN_LEF_ARGS) \
-		> $(OWN_DIR)/spares-probe/undamaged.log && tail -1 $(OWN_DIR)/spares-probe/undamaged.log || \
+		$(OWN_SPARES_USED_ARG) > $(OWN_DIR)/spares-probe/undamaged.log && \
+		tail -1 $(OWN_DIR)/spares-probe/undamaged.log || \
 		{ grep "^FAIL" $(OWN_DIR)/spares-probe/undamaged.log; \
 		echo "FAIL  spares probe: the undamaged layout fails the check"; exit 1; }
-	$(OWN_PYTHON) scripts/own/spares_probe.py --def $(OWN_DEF) --output-dir $(OWN_DIR)/spares-probe $(OWN_LEF_ARGS)
+	$(OWN_PYTHON) scripts/own/spares_probe.py --def $(OWN_DEF) --output-dir $(OWN_DIR)/spares-probe $(OWN_LEF_ARGS) \
+		$(OWN_SPARES_USED_ARG)
 	@failed=0; \
 	for damage in $(SPARES_PROBE_DAMAGES); do \
 		copy=$(OWN_DIR)/spares-probe/$$damage; \
+		used="$(OWN_SPARES_USED)"; [ ! -f $$copy.json ] || used=$$copy.json; \
 		echo "Checking the copy with the damage $$damage, log in $$copy.log"; \
 		$(OWN_PYTHON) scripts/own/spares.py --def $$copy.def --config flow/config.mk $(OWN_LEF_ARGS) \
-			> $$copy.log; status=$$?; \
+			$${used:+--used $$used} > $$copy.log; status=$$?; \
 		if [ $$status -ne 0 ] && grep -E -f $$copy.expect $$copy.log; then \
 			echo "PASS  spares probe $$damage: the check fails and names the damage"; rm -f $$copy.def; \
 		else \

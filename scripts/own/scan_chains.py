@@ -5,12 +5,14 @@ import argparse
 import re
 import sys
 
-from netlist import Netlist, NetlistError, base_cell
+from netlist import Netlist, NetlistError, base_cell, is_output
 
 CHAINS = 16
 MARGIN_CYCLES = 200
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
+REGISTERS = ("DFF", "ASYNC_DFF", "DHL", "DLL")
+SYNCHRONIZER = re.compile(r"(?:u_\w+\.)*u_\w+_sync\.stage[12](?:\[\d+\])?(?:\$_DFF_[PN]_)?")
 
 
 def follow(netlist, aliases, net, inverted, visited):
@@ -34,11 +36,16 @@ def follow(netlist, aliases, net, inverted, visited):
     return reached
 
 
-def trace(netlist, chain):
-    """Walk one chain from scan_in to scan_out and return its flops and polarity."""
+def alias_map(netlist):
     aliases = {}
     for target, source in netlist.assigns:
         aliases.setdefault(source, []).append(target)
+    return aliases
+
+
+def trace(netlist, chain):
+    """Walk one chain from scan_in to scan_out and return its flops and polarity."""
+    aliases = alias_map(netlist)
     scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
     if netlist.ports.get(scan_in) != "input" or netlist.ports.get(scan_out) != "output":
         raise NetlistError(f"chain {chain}: ports {scan_in} and {scan_out} are missing")
@@ -68,6 +75,86 @@ def trace(netlist, chain):
             raise NetlistError(f"chain {chain}: {flop} has no QN net")
 
 
+def has_load(netlist, aliases, net, visited):
+    if net in visited:
+        return False
+    visited.add(net)
+    if netlist.loads.get(net) or netlist.ports.get(net) == "output":
+        return True
+    return any(has_load(netlist, aliases, alias, visited) for alias in aliases.get(net, []))
+
+
+def read_unscanned(path):
+    """Return the listed unscanned registers, instance name to the RTL register it stands for."""
+    listed = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2:
+                raise NetlistError(f"{path} line {number} is not an instance and an RTL register: {line.strip()}")
+            if words[0] in listed:
+                raise NetlistError(f"{path} lists {words[0]} twice")
+            listed[words[0]] = words[1]
+    return listed
+
+
+def judge_unscanned(netlist, listed):
+    """Sort the registers without scan that drive a load; return True when none is unaccounted for."""
+    aliases = alias_map(netlist)
+    synchronizers = []
+    revision = []
+    others = []
+    idle = 0
+    for name, (master, pins) in sorted(netlist.instances.items()):
+        if not base_cell(master).startswith(REGISTERS):
+            continue
+        if not any(has_load(netlist, aliases, net, set()) for pin, net in pins.items() if is_output(master, pin)):
+            if name not in listed:
+                idle += 1
+            continue
+        if name in listed:
+            revision.append(name)
+        elif SYNCHRONIZER.fullmatch(name):
+            synchronizers.append(name)
+        else:
+            others.append(name)
+
+    # Check the listed registers that are not in use as one
+    faults = []
+    for name, register in sorted(listed.items()):
+        if name in revision:
+            continue
+        if name not in netlist.instances:
+            faults.append(f"listed register {name} ({register}) is not in the netlist")
+        elif netlist.master(name).startswith("SDF"):
+            faults.append(f"listed register {name} ({register}) is a scan flop")
+        elif not base_cell(netlist.master(name)).startswith(REGISTERS):
+            faults.append(f"listed register {name} ({register}) is a {netlist.master(name)}, not a register")
+        else:
+            faults.append(f"listed register {name} ({register}) drives no load")
+    faults.extend(f"{name} ({netlist.master(name)}) is unscanned, neither a synchronizer stage nor listed"
+                  for name in others)
+
+    print(f"Unscanned registers in use: {len(synchronizers) + len(revision) + len(others)}, "
+          f"and {idle} more that drive nothing")
+    for name in synchronizers:
+        print(f"  synchronizer stage: {name} ({netlist.master(name)})")
+    for name in revision:
+        print(f"unscanned register of the revision: {name} ({listed[name]})")
+    for name in others:
+        print(f"  other: {name} ({netlist.master(name)})")
+    detail = f"{len(synchronizers)} synchronizer stages"
+    if listed:
+        detail += f" and {len(revision)} listed register{'' if len(revision) == 1 else 's'} of the revision"
+    if faults:
+        print(f"FAIL  unscanned registers: {detail}; " + "; ".join(faults))
+        return False
+    print(f"PASS  unscanned registers: {detail}, and no other register without scan drives a load")
+    return True
+
+
 def command_trace(args):
     print(f"Reading {args.netlist}")
     try:
@@ -93,6 +180,18 @@ def command_trace(args):
     print(f"Scan flops: {len(scan_flops)}, on chains: {len(on_chains)}, on no chain: {len(missing)}")
     if missing:
         print(f"FAIL  scan chains: {len(missing)} scan flops on no chain, first {missing[0]}")
+        return 1
+
+    # Account for every register without scan
+    try:
+        listed = read_unscanned(args.unscanned) if args.unscanned else {}
+    except (OSError, NetlistError) as error:
+        print(f"FAIL  unscanned registers: {error}")
+        return 1
+    if args.unscanned:
+        print(f"Read {len(listed)} unscanned register{'' if len(listed) == 1 else 's'} of the revision "
+              f"from {args.unscanned}")
+    if not judge_unscanned(netlist, listed):
         return 1
 
     # Write the expected chains and the shift length for the bench
@@ -161,6 +260,7 @@ def main():
     trace_parser.add_argument("--netlist", required=True)
     trace_parser.add_argument("--expected", required=True)
     trace_parser.add_argument("--plusargs", required=True)
+    trace_parser.add_argument("--unscanned", help="the revision's unscanned registers, each with its RTL register")
     judge_parser = commands.add_parser("judge")
     judge_parser.add_argument("--expected", required=True)
     judge_parser.add_argument("--log", required=True)

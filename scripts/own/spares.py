@@ -2,12 +2,13 @@
 """Spare-cell groups of the final layout."""
 
 import argparse
+import json
 import re
 import sys
 import time
 from collections import Counter
 
-from layout import CONNECTION, Def, Lef, LayoutError, is_filler, is_tap, unescape
+from layout import CONNECTION, PLACEMENT, Def, Lef, LayoutError, is_filler, is_tap, unescape
 from loadless import read_pins
 from netlist import NetlistError
 
@@ -24,7 +25,15 @@ class SpareError(Exception):
 
 
 class Layout(Def):
-    """DEF reader that keeps each net's pins and passes over its wires."""
+    """DEF reader that keeps each net's pins and each instance's placement status, and passes over wires."""
+
+    def _read_components(self, entries):
+        entries = list(entries)
+        super()._read_components(entries)
+        self.status = {}
+        for statement in entries:
+            place = PLACEMENT.search(statement)
+            self.status[unescape(statement.split()[1])] = place.group(1) if place else None
 
     def _read_nets(self, entries):
         for statement in entries:
@@ -91,6 +100,69 @@ def spare_settings(path, cells):
     except ValueError:
         raise SpareError(f"SPARE_REACH_LIMIT is {settings['SPARE_REACH_LIMIT']}, not a number")
     return content, high_kinds, limit, settings["SPARE_CLOCK"]
+
+
+def net_names(value, what):
+    if not isinstance(value, dict) or not all(isinstance(pin, str) and isinstance(net, str) and net
+                                              for pin, net in value.items()):
+        raise SpareError(f"{what} is not a table of pins and nets")
+    return dict(value)
+
+
+def read_used(path):
+    """Return the spares that an ECO record uses, by instance name."""
+    with open(path) as source:
+        try:
+            record = json.load(source)
+        except ValueError as error:
+            raise SpareError(f"{path} is not JSON: {error}")
+    entries = record.get("spares") if isinstance(record, dict) else None
+    if not isinstance(entries, list) or not entries:
+        raise SpareError(f"{path} has no list of used spares")
+    used = {}
+    for index, entry in enumerate(entries):
+        if not isinstance(entry, dict):
+            raise SpareError(f"spare {index} of {path} is not a table")
+        missing = [key for key in ("spare", "function", "inputs", "output", "left_on_ties") if key not in entry]
+        if missing:
+            raise SpareError(f"spare {index} of {path} lacks {', '.join(missing)}")
+        name = entry["spare"]
+        if name in used:
+            raise SpareError(f"{path} lists {name} twice")
+        used[name] = {
+            "function": entry["function"],
+            "inputs": net_names(entry["inputs"], f"the inputs of {name}"),
+            "output": entry["output"],
+            "ties": net_names(entry["left_on_ties"], f"left_on_ties of {name}"),
+            "register": None,
+            "clock": None,
+            "place": entry.get("place"),
+        }
+
+    # Add the register's flop, with the RTL register that it stands for
+    register = record.get("register")
+    if register is not None:
+        missing = [key for key in ("spare", "changed", "D", "QN", "clock")
+                   if not isinstance(register, dict) or not register.get(key)]
+        if missing:
+            raise SpareError(f"the register of {path} lacks {', '.join(missing)}")
+        name = register["spare"]
+        if name in used:
+            raise SpareError(f"{path} lists {name} both as a spare and as the register")
+        used[name] = {"function": "register", "inputs": {"D": register["D"]}, "output": register["QN"],
+                      "ties": {}, "register": register["changed"], "clock": register["clock"],
+                      "place": register.get("place")}
+    for name, use in used.items():
+        if not isinstance(use["output"], str) or not use["output"]:
+            raise SpareError(f"{path} gives {name} no output net")
+        both = sorted(set(use["inputs"]) & set(use["ties"]))
+        if both:
+            raise SpareError(f"{path} lists {name} {', '.join(both)} both as an input and as left on its tie")
+        place = use["place"]
+        if place is not None and not (isinstance(place, list) and len(place) == 2
+                                      and all(isinstance(value, (int, float)) for value in place)):
+            raise SpareError(f"{path} gives {name} the place {place}, not x and y")
+    return used
 
 
 def kind_of(member):
@@ -207,7 +279,11 @@ def check_reach(checker, logic, positions, limit):
     checker.report("spare reach", not beyond, detail)
 
 
-def check_ties(checker, groups, content, high_kinds, cells, connections, layout):
+def tie_net(number, member, high_kinds):
+    return f"spare_g{number}_{'high' if kind_of(member) in high_kinds else 'low'}"
+
+
+def check_ties(checker, groups, content, high_kinds, cells, connections, layout, used):
     problems = []
     inputs = Counter()
     for number in sorted(groups):
@@ -221,6 +297,15 @@ def check_ties(checker, groups, content, high_kinds, cells, connections, layout)
             side = "high" if kind_of(member) in high_kinds else "low"
             for pin, direction in cells[master]["pins"].items():
                 if direction != "INPUT" or pin == "CLK":
+                    continue
+
+                # A used spare's pin belongs on a tie net only where its record leaves it there
+                if name in used:
+                    net = used[name]["inputs"].get(pin, nets[side])
+                    if net in expected:
+                        expected[net].add((name, pin))
+                        if connections.get(name, {}).get(pin) == net:
+                            inputs["used"] += 1
                     continue
                 expected[nets[side]].add((name, pin))
                 net = connections.get(name, {}).get(pin)
@@ -239,8 +324,10 @@ def check_ties(checker, groups, content, high_kinds, cells, connections, layout)
                       if (instance, pin) not in pins]
             if others:
                 problems.append(f"{net} also carries {', '.join(others[:SHOWN])}")
-    detail = (f"{inputs['high'] + inputs['low']} spare inputs on their group's tie nets ({inputs['high']} high, "
-              f"{inputs['low']} low)")
+    detail = (f"{inputs['high'] + inputs['low']} {'unused ' if used else ''}spare inputs on their group's tie nets "
+              f"({inputs['high']} high, {inputs['low']} low)")
+    if used:
+        detail += f", {inputs['used']} input{'' if inputs['used'] == 1 else 's'} of used spares left on them"
     if problems:
         detail += "; " + "; ".join(problems[:SHOWN]) + (
             f"; {len(problems) - SHOWN} more" if len(problems) > SHOWN else "")
@@ -249,7 +336,7 @@ def check_ties(checker, groups, content, high_kinds, cells, connections, layout)
     checker.report("spare ties", not problems, detail)
 
 
-def check_outputs(checker, groups, cells, connections, layout):
+def check_outputs(checker, groups, cells, connections, layout, used):
     problems = []
     unconnected = 0
     alone = 0
@@ -257,6 +344,8 @@ def check_outputs(checker, groups, cells, connections, layout):
         group = f"spare_g{number}"
         for member, master in sorted(groups[number].items()):
             name = f"{group}_{member}"
+            if name in used:
+                continue
             for pin, direction in cells[master]["pins"].items():
                 if direction != "OUTPUT":
                     continue
@@ -272,7 +361,8 @@ def check_outputs(checker, groups, cells, connections, layout):
                     problems.append(f"{name} {pin} drives {net} ({', '.join(loads[:3])})")
                 else:
                     alone += 1
-    detail = f"{unconnected + alone} spare outputs open, {unconnected} unconnected and {alone} on nets of their own"
+    detail = (f"{unconnected + alone} {'unused ' if used else ''}spare outputs open, {unconnected} unconnected and "
+              f"{alone} on nets of their own")
     if problems:
         detail += f"; outputs with a load: {len(problems)}, " + "; ".join(problems[:SHOWN])
     checker.report("spare outputs", not problems, detail)
@@ -303,7 +393,7 @@ def trace_clock(net, clock, layout, connections, driver, masters, cells):
             return path, f"{instance} ({master}) has no clock input net"
 
 
-def check_clocks(checker, groups, clock, cells, connections, driver, masters, layout):
+def check_clocks(checker, groups, clock, cells, connections, driver, masters, layout, used):
     if clock not in layout.pins:
         checker.report("spare flop clocks", False, f"the layout has no port {clock}")
         return
@@ -314,6 +404,8 @@ def check_clocks(checker, groups, clock, cells, connections, driver, masters, la
             if cells[master]["pins"].get("CLK") != "INPUT":
                 continue
             name = f"spare_g{number}_{member}"
+            if name in used:
+                continue
             net = connections.get(name, {}).get("CLK")
             if net is None:
                 problems.append(f"{name} CLK is unconnected")
@@ -334,7 +426,7 @@ def check_clocks(checker, groups, clock, cells, connections, driver, masters, la
     depths = sorted({len(entry["path"]) for entry in leaves.values()})
     gated = sum(entry["flops"] for entry in leaves.values()
                 if any(masters[instance].startswith("ICG") for instance in entry["path"]))
-    detail = f"{flops} spare flops"
+    detail = f"{flops} {'unused ' if used else ''}spare flops"
     if leaves:
         detail += (f", {flops - len(problems)} on {len(leaves)} clock nets "
                    f"{depths[0]}{f' to {depths[-1]}' if depths[-1] != depths[0] else ''} cells below {clock}, "
@@ -347,11 +439,164 @@ def check_clocks(checker, groups, clock, cells, connections, driver, masters, la
     checker.report("spare flop clocks", not problems, detail)
 
 
+def loads_of(layout, net, pin):
+    return [f"{instance} {other}" for instance, other in layout.nets.get(net, {"pins": []})["pins"]
+            if (instance, other) != pin]
+
+
+def print_used(used, masters):
+    print("Used spares:")
+    print(f"  {'spare':<20} {'cell':<22} {'function':<9} {'output':<26} inputs")
+    for name, use in sorted(used.items(), key=lambda item: natural(item[0])):
+        pins = [f"{pin}={net}" for pin, net in sorted(use["inputs"].items())]
+        pins += [f"{pin}={net} (tie)" for pin, net in sorted(use["ties"].items())]
+        if use["clock"]:
+            pins.append(f"CLK={use['clock']}")
+        if use["register"]:
+            pins.append(f"for {use['register']}")
+        print(f"  {name:<20} {masters.get(name, 'missing'):<22} {use['function']:<9} {use['output']:<26} "
+              f"{' '.join(pins)}")
+
+
+def check_used(checker, used, groups, high_kinds, cells, connections, masters, layout):
+    """Each used spare in its group, firmly placed, and wired as its record says."""
+    problems = []
+    places = {name: (x, y) for name, _, x, y, _ in layout.components if name in used}
+    for name, use in sorted(used.items(), key=lambda item: natural(item[0])):
+        spare = SPARE_NAME.match(name)
+        if not spare or spare.group(2) in ("tiehi", "tielo"):
+            problems.append(f"{name} is not a spare cell")
+            continue
+        number, member = spare.groups()
+        master = groups.get(number, {}).get(member)
+        if master is None:
+            problems.append(f"{name} does not exist")
+            continue
+
+        # Check the placement
+        status = layout.status.get(name)
+        if status != "FIXED":
+            problems.append(f"{name} is {status or 'unplaced'}, not FIXED")
+        x, y = places[name]
+        if use["place"] is not None and x is not None and (abs(layout.microns(x) - use["place"][0]) > 0.0005
+                                                           or abs(layout.microns(y) - use["place"][1]) > 0.0005):
+            problems.append(f"{name} is at ({layout.microns(x):g}, {layout.microns(y):g}), "
+                            f"not at its recorded ({use['place'][0]:g}, {use['place'][1]:g})")
+
+        # Check the inputs against the record and the group's tie net
+        pins = cells[master]["pins"]
+        tie = tie_net(number, member, high_kinds)
+        unknown = sorted(pin for pin in set(use["inputs"]) | set(use["ties"])
+                         if pins.get(pin) != "INPUT" or pin == "CLK")
+        if unknown:
+            problems.append(f"{name} ({master}) has no data input {', '.join(unknown)}")
+        for pin, direction in pins.items():
+            if direction != "INPUT" or pin == "CLK":
+                continue
+            net = connections.get(name, {}).get(pin)
+            expected = use["inputs"].get(pin, tie)
+            if use["ties"].get(pin, tie) != tie:
+                problems.append(f"{name} {pin} is recorded as left on {use['ties'][pin]}, not its tie net {tie}")
+            if net != expected:
+                problems.append(f"{name} {pin} is on {net or 'no net'}, not {expected}")
+
+        # Check the output and its load
+        for pin, direction in pins.items():
+            if direction != "OUTPUT":
+                continue
+            net = connections.get(name, {}).get(pin)
+            if net != use["output"]:
+                problems.append(f"{name} {pin} drives {net or 'no net'}, not {use['output']}")
+            elif not loads_of(layout, net, (name, pin)):
+                problems.append(f"{name} {pin} drives {net}, which has no load")
+    print_used(used, masters)
+    flops = [name for name, use in used.items() if use["register"]]
+    detail = f"{len(used)} used spares, {len(used) - len(flops)} logic cells"
+    if flops:
+        detail += " and " + ", ".join(f"the flop {name} for {used[name]['register']}" for name in flops)
+    if problems:
+        detail += "; " + "; ".join(problems[:SHOWN]) + (
+            f"; {len(problems) - SHOWN} more" if len(problems) > SHOWN else "")
+    else:
+        detail += ", each FIXED in its group and wired as recorded, every output loaded"
+    checker.report("used spares", not problems, detail)
+
+
+def check_used_clocks(checker, used, clock, cells, connections, driver, masters, layout):
+    """Each used flop on a leaf of the clock tree of its own, below buffers only."""
+    flops = sorted(name for name in used if name in masters and cells[masters[name]]["pins"].get("CLK") == "INPUT")
+    problems = []
+    paths = []
+    for name in flops:
+        net = connections.get(name, {}).get("CLK")
+        if net is None:
+            problems.append(f"{name} CLK is unconnected")
+            continue
+        if used[name]["clock"] and net != used[name]["clock"]:
+            problems.append(f"{name} CLK is on {net}, not the recorded {used[name]['clock']}")
+        others = [f"{instance} {pin}" for instance, pin in layout.nets[net]["pins"]
+                  if (instance, pin) not in ((name, "CLK"), driver.get(net))]
+        if others:
+            problems.append(f"{name} shares its clock net {net} with {', '.join(others[:3])}")
+        if clock not in layout.pins:
+            problems.append(f"the layout has no port {clock}")
+            continue
+        path, stop = trace_clock(net, clock, layout, connections, driver, masters, cells)
+        if stop:
+            problems.append(f"{name} CLK on {net} does not reach {clock}: {stop}")
+            continue
+        cells_passed = [f"{instance} ({masters[instance]})" for instance in path
+                        if not masters[instance].startswith("BUF")]
+        if cells_passed:
+            problems.append(f"{name} CLK passes {', '.join(cells_passed[:3])} on its way from {clock}")
+        paths.append(f"{name} on {net}, {len(path)} {'cells' if cells_passed else 'buffers'} below {clock}")
+    if not flops:
+        detail = "no used spare is a flop"
+    else:
+        detail = "; ".join(paths) if paths else f"{len(flops)} used spare flops"
+    if problems:
+        detail += "; " + "; ".join(problems[:SHOWN]) + (
+            f"; {len(problems) - SHOWN} more" if len(problems) > SHOWN else "")
+    elif flops:
+        detail += ", alone on its clock net" if len(flops) == 1 else ", each alone on its clock net"
+    checker.report("used spare flop clocks", not problems, detail)
+
+
+def check_unlisted(checker, groups, used, high_kinds, cells, connections, layout):
+    """Spares outside the record that a change has joined anyway."""
+    unlisted = []
+    count = 0
+    for number in sorted(groups):
+        for member, master in sorted(groups[number].items()):
+            name = f"spare_g{number}_{member}"
+            if member in ("tiehi", "tielo") or name in used:
+                continue
+            count += 1
+            signs = []
+            tie = tie_net(number, member, high_kinds)
+            for pin, direction in cells[master]["pins"].items():
+                net = connections.get(name, {}).get(pin)
+                if direction == "OUTPUT" and net is not None and loads_of(layout, net, (name, pin)):
+                    signs.append(f"{pin} drives {net}")
+                elif direction == "INPUT" and pin != "CLK" and net != tie:
+                    signs.append(f"{pin} on {net or 'no net'}")
+            if signs:
+                unlisted.append(f"{name} is a used spare missing from the list ({', '.join(signs[:3])})")
+    detail = f"{count} spares outside the list"
+    if unlisted:
+        detail += "; " + "; ".join(unlisted[:SHOWN]) + (
+            f"; {len(unlisted) - SHOWN} more" if len(unlisted) > SHOWN else "")
+    else:
+        detail += ", none with a load or an input off its tie net"
+    checker.report("unlisted spare use", not unlisted, detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare-cell groups of a layout.")
     parser.add_argument("--def", dest="def_path", required=True, help="final layout")
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--used", help="an ECO's record of the spares that it uses")
     args = parser.parse_args()
 
     # Read the kit, the settings and the layout
@@ -366,6 +611,12 @@ def main():
         print(f"Group content: {', '.join(f'{count} {kind} ({cell})' for (kind, cell), count in kinds.items())}, "
               f"ties {content['tiehi']} and {content['tielo']}, {len(content)} cells")
         print(f"High kinds {', '.join(sorted(high_kinds))}, reach limit {limit:g} um, clock {clock}")
+        used = {}
+        if args.used:
+            print(f"Reading {args.used}")
+            used = read_used(args.used)
+            flops = [name for name, use in used.items() if use["register"]]
+            print(f"The record uses {len(used)} spares, {len(flops)} of them for a register")
         print(f"Reading {args.def_path}")
         start = time.time()
         layout = Layout(args.def_path, sections=("COMPONENTS", "PINS", "NETS"))
@@ -425,9 +676,15 @@ def main():
     check_groups(checker, groups, stray, content)
     positions = check_spread(checker, groups, centres)
     check_reach(checker, logic, positions, limit)
-    check_ties(checker, groups, content, high_kinds, cells, connections, layout)
-    check_outputs(checker, groups, cells, connections, layout)
-    check_clocks(checker, groups, clock, cells, connections, driver, masters, layout)
+    check_ties(checker, groups, content, high_kinds, cells, connections, layout, used)
+    check_outputs(checker, groups, cells, connections, layout, used)
+    check_clocks(checker, groups, clock, cells, connections, driver, masters, layout, used)
+
+    # Check the spares that the record uses, and those that it leaves out
+    if args.used:
+        check_used(checker, used, groups, high_kinds, cells, connections, masters, layout)
+        check_used_clocks(checker, used, clock, cells, connections, driver, masters, layout)
+        check_unlisted(checker, groups, used, high_kinds, cells, connections, layout)
 
     if checker.failed:
         print(f"Spare check failed: {checker.failed} checks")

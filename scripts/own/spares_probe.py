@@ -2,6 +2,7 @@
 """Damaged copies of a layout for the spare check."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -9,7 +10,7 @@ import sys
 from layout import Lef, LayoutError, is_filler, is_tap, unescape
 from loadless import read_pins
 from netlist import NetlistError
-from spares import SPARE_NAME, Layout, connect
+from spares import SPARE_NAME, Layout, SpareError, connect, read_used
 
 
 class ProbeError(Exception):
@@ -18,10 +19,10 @@ class ProbeError(Exception):
 
 def plan(damage):
     return {"damage": damage, "components": set(), "nets": set(), "drop": set(), "add": {}, "expect": None,
-            "what": None}
+            "what": None, "unlisted": None}
 
 
-def choose(layout, lef, cells):
+def choose(layout, lef, cells, used):
     """Return one edit plan for each damage."""
     masters = {name: master for name, master, *_ in layout.components}
     connections, driver, problems = connect(layout, cells, masters)
@@ -34,7 +35,13 @@ def choose(layout, lef, cells):
             groups.setdefault(spare.group(1), {})[spare.group(2)] = master
     if not groups:
         raise ProbeError("the layout has no spare groups")
-    number = min(groups, key=int)
+
+    # Damage a group that the revision leaves alone, so that its spares are checked as unused
+    unused = [number for number, members in groups.items()
+              if not any(f"spare_g{number}_{member}" in used for member in members)]
+    if not unused:
+        raise ProbeError("every spare group holds a used spare")
+    number = min(unused, key=int)
     group = f"spare_g{number}"
     members = groups[number]
     logic = sorted(member for member, master in members.items()
@@ -126,7 +133,27 @@ def choose(layout, lef, cells):
                       f"next group")
     damage["expect"] = r"^FAIL  spare reach: "
     plans.append(damage)
+
+    # Leave one used logic spare out of the record
+    if used:
+        name = next((name for name, use in used.items() if not use["register"]), None)
+        if name is None:
+            raise ProbeError("the record uses no logic spare")
+        damage = plan("unlisted-spare")
+        damage["unlisted"] = name
+        damage["what"] = f"{name} left out of the record of used spares, the layout unchanged"
+        damage["expect"] = rf"^FAIL  unlisted spare use: .*{name} is a used spare missing from the list"
+        plans.append(damage)
     return plans
+
+
+def write_record(path, name, target):
+    """Copy an ECO record without one of its used spares."""
+    with open(path) as source:
+        record = json.load(source)
+    record["spares"] = [entry for entry in record["spares"] if entry["spare"] != name]
+    with open(target, "w") as output:
+        json.dump(record, output, indent=4)
 
 
 def edit_component(lines, damage):
@@ -193,15 +220,20 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--output-dir", required=True)
+    parser.add_argument("--used", help="an ECO's record of the spares that it uses")
     args = parser.parse_args()
 
     try:
         lef = Lef(args.lef)
         cells = read_pins(args.lef)
+        used = {}
+        if args.used:
+            print(f"Reading {args.used}")
+            used = read_used(args.used)
         print(f"Reading {args.def_path}")
         layout = Layout(args.def_path, sections=("COMPONENTS", "PINS", "NETS"))
-        plans = choose(layout, lef, cells)
-    except (OSError, LayoutError, NetlistError, ProbeError, StopIteration, KeyError) as error:
+        plans = choose(layout, lef, cells, used)
+    except (OSError, LayoutError, NetlistError, ProbeError, SpareError, StopIteration, KeyError) as error:
         print(f"FAIL  spares probe: no damaged copies, {type(error).__name__} {error}")
         return 1
 
@@ -209,6 +241,8 @@ def main():
         print(f"Damage {damage['damage']}: {damage['what']}")
         with open(os.path.join(args.output_dir, damage["damage"] + ".expect"), "w") as expect:
             expect.write(damage["expect"] + "\n")
+        if damage["unlisted"]:
+            write_record(args.used, damage["unlisted"], os.path.join(args.output_dir, damage["damage"] + ".json"))
     print(f"Writing {len(plans)} copies into {args.output_dir}")
     write_copies(args.def_path, plans, args.output_dir)
     return 0

@@ -152,6 +152,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed layout")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--table", help="also write each sorter net's ratio, lengths and pins to this file")
+    parser.add_argument("--reference", help="an earlier routed layout; no sorter net may be longer than in it")
     args = parser.parse_args()
 
     try:
@@ -224,7 +225,37 @@ def main():
     print(f"{verdict}  sorter wirelength: {len(over)} of {len(rows)} sorter nets above {LIMIT} times their Steiner "
           f"length (worst {worst_ratio:.2f}); aggregate {total_routed:.0f} um routed against {total_steiner:.0f} um "
           f"Steiner, ratio {ratio:.3f}")
+    if args.reference and not compare_reference(args.reference, rows):
+        verdict = "FAIL"
     return 0 if verdict == "PASS" else 1
+
+
+def compare_reference(path, rows):
+    """Compare each sorter net's routed length with an earlier layout's."""
+    print(f"Reading the reference {path}")
+    try:
+        reference = Def(path, sections=("NETS",))
+    except (OSError, LayoutError, IndexError, ValueError) as error:
+        print(f"FAIL  sorter nets against the reference: {error}")
+        return False
+    missing = [row[0] for row in rows if row[0] not in reference.nets or not reference.nets[row[0]]["length"]]
+    if missing:
+        print(f"FAIL  sorter nets against the reference: {len(missing)} nets are not routed there, first {missing[0]}")
+        return False
+    longer = []
+    changed = 0
+    for name, _, length, _ in rows:
+        before = reference.microns(reference.nets[name]["length"])
+        if abs(length - before) > 0.0005:
+            changed += 1
+        if length > before + 0.0005:
+            longer.append((name, before, length))
+    for name, before, length in longer[:WORST]:
+        print(f"  {name:<48} {before:>10.2f} -> {length:.2f} um")
+    verdict = "PASS" if not longer else "FAIL"
+    print(f"{verdict}  sorter nets against the reference: {len(longer)} of {len(rows)} longer than in {path}, "
+          f"{changed} of another length")
+    return not longer
 
 
 if __name__ == "__main__":
