@@ -284,6 +284,7 @@ signoff: $(BUILD_DIR)/final.gds $(ECO2_DIR)/final.gds
 		-D flow=$(BUILD_DIR) -D eco=$(ECO2_DIR) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) $(ECO2_OWN) || status=1;) \
 	$(MAKE) eco2-equivalence || status=1; \
+	$(MAKE) eco2-masks || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
@@ -441,6 +442,20 @@ $(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def
 	@echo "Writing the GDS of revision 3"
 	$(ECO2_LAYOUT_MAKE) do-gds
 	cp $(ECO2_RESULTS)/6_final.gds $@
+
+# Revision 3's GDS against release 1.5's, layer by layer: only the layers
+# that the change routes on may differ
+ECO2_LAYERS := V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+.PHONY: eco2-masks
+eco2-masks: $(ECO2_DIR)/masks.txt
+
+$(ECO2_DIR)/masks.txt: $(BUILD_DIR)/final.gds $(ECO2_DIR)/final.gds scripts/compare_masks.py
+	python3 -B scripts/compare_masks.py $(BUILD_DIR)/final.gds $(ECO2_DIR)/final.gds \
+		--technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --may-change $(ECO2_LAYERS) --report $@.new \
+		> $(ECO2_DIR)/masks.log 2>&1 || { tail -5 $(ECO2_DIR)/masks.log; exit 1; }
+	tail -2 $(ECO2_DIR)/masks.log
+	mv $@.new $@
 
 # Equivalence of revision 3's final netlist with the patched RTL, and its
 # hand-off views, by the same rules as release 1.5's in revision 3's folder
