@@ -12,7 +12,11 @@ the clock tree is built, the tie cells removed in the scan swap and a stage
 that moves the cells of sorter nets over the wirelength limit), added D24
 to D28. A sixth, of the spare-cell plan for release 1.5 (specification,
 section Spare cells, read with the rest of the specification only), added
-D29 to D37. The fix column gives
+D29 to D37. A seventh, of revision 3's ``CTRL.freeze`` and its planned
+mapping onto release 1.5's spare cells (the requirements, the
+specification's register and spare-cell sections, the planned change and
+the mapping, read against release 1.5's final netlist), added D38 to D51.
+The fix column gives
 what the design now does, and the last column the bench run, assertion or
 layout run that covers it. Bench runs are the ``+test=`` runs of the
 top-level testbench.
@@ -374,7 +378,8 @@ top-level testbench.
      - minor
      - The plan says that such a revision lifts dont_touch from the tie
        nets that it changes.
-     - not covered: no revision has been made
+     - revision 3's stage (``make eco2``) lifts dont_touch from the used
+       spares and the tie nets that they leave while it joins them
    * - D37
      - The plan counted 79,258 logic cells without defining them, gave no
        bit for the new ``CTRL`` bit next to ``in_order``, left open which
@@ -385,3 +390,125 @@ top-level testbench.
        is bit 1. A point moves to the nearest edge of the macro's
        clearance that lies in the core. QN rests at 1.
      - the specification's text
+   * - D38
+     - ``in_order`` and ``freeze`` share one write strobe, so a write that
+       sets or clears ``in_order`` alone also clears ``freeze``. Software
+       written for revision 2, where bits 31:1 ignored writes, can freeze
+       the counters by writing bit 1.
+     - minor
+     - The interface says that every ``CTRL`` write loads both bits and
+       that bit 1 had no effect before revision 3.
+     - bench run ``freeze_ctrl`` (a write of ``in_order`` alone while
+       frozen, a write of 0xFFFFFFFF that reads back 0x3)
+   * - D39
+     - The cycle that serves a ``CTRL`` write, in which the counters still
+       follow the old ``freeze``, lies inside the APB access and shows at
+       no port, so software cannot see the exact rule and a bench that
+       checks it needs the serve cycle.
+     - serious
+     - The interface gives the exact rule and the bound that software can
+       rely on (every event before the access starts is counted, and no
+       event after it ends while the bit is set). The bench finds the
+       serve cycle from ``ack``.
+     - bench run ``freeze_write_event``
+   * - D40
+     - A counter at 0xFFFFFFFF cannot be reached by counting, so the hold
+       at the top and the wrap after the clear go unseen.
+     - minor
+     - The function is that of revision 2's counters with a gated enable,
+       and the wrap is unchanged.
+     - see the run record of release 1.6 for the bench's deposit run
+   * - D41
+     - The resets and changes in mid-traffic need exact statements: a
+       ``CTRL`` write cut off by ``presetn``, a load or group that
+       completes while frozen, and results and status that must not depend
+       on the bit.
+     - minor
+     - The interface states each case. A core reset clears both bits, an
+       APB reset alone keeps both, and a cut-off write changes both or
+       neither.
+     - bench runs ``freeze_ctrl`` and ``freeze_random``, and the reset runs
+       of revision 2
+   * - D42
+     - The ``ID`` row, the ``CTRL`` row and the revisions table of the
+       interface go stale.
+     - minor
+     - The tables give revision 3 (0x544B4103, release 1.6) and bit 1.
+     - bench run ``freeze_ctrl`` (``ID`` and ``CTRL`` reads), on the RTL and
+       in the sign-off's gate-level runs
+   * - D43
+     - The APB request register holds bit 1 of the write data only as its
+       complement (QN), and no net carries the true bit, so the planned
+       AOI22 would load the complement.
+     - serious
+     - The mapping names each input by its function, so the query found
+       no net and stopped, and the plan gained an inverter for the bit.
+     - the patch step's proofs, the equivalence proof of the final
+       netlist, bench run ``freeze_ctrl`` in the gate-level runs
+   * - D44
+     - The own spare check fails every layout in which a spare is used.
+     - serious
+     - The check reads the ECO's record of the used spares, checks each
+       against it, checks every other spare as before, and fails on a used
+       spare missing from the record.
+     - own spares check and ``make spares-probe`` on revision 3's layout
+   * - D45
+     - The flop nearest the register block shares a clock leaf with seven
+       scratch registers, and the new paths into it are short, so hold at
+       FF may fail where no new buffer may be added. Ten of the 48 spare
+       flops share a leaf, where the specification said one did.
+     - serious
+     - The flop is taken only among those with a leaf of their own (38),
+       and the stage times the routed result at FF on its own extraction
+       and stops on negative hold. The specification gives the leaf count.
+     - the ECO stage's report, the sign-off's slack check at FF
+   * - D46
+     - Cutting a tie strap to free one pin can leave the pins beyond the
+       cut floating, or a via left on a moved pin can short it to the tie.
+     - serious
+     - Every tie net that a used spare leaves is routed again as a whole,
+       and the routing check, LVS and the proofs run on the result.
+     - the ECO stage's routing check, the sign-off's routing and LVS
+       checks, the equivalence proof of the final netlist
+   * - D47
+     - A spare flop that holds the complement of ``freeze`` can be paired
+       with the RTL register neither by name nor by polarity, and a proof
+       of the changed points alone misses a short on a held net.
+     - serious
+     - The flop holds ``freeze`` itself, with an inverter after QN, and the
+       whole final netlist is proved against the patched RTL.
+     - equiv and rtl in revision 3's sign-off, ``make eco2-equivalence``
+   * - D48
+     - The used flop is on no scan chain, so the counters' clock gate
+       enables depend on a register that test patterns do not load, and
+       the new path from ``req_wdata[1]`` is a ``pclk`` crossing.
+     - minor
+     - The specification lists the flop as revision 3's unscanned register
+       and states the coverage cost. The crossing is qualified by the
+       request, as for ``in_order``.
+     - own scan check with the revision's list, crossings in revision 3's
+       sign-off
+   * - D49
+     - Moving the OA211's A1 pin off ``net7328`` leaves its inverter
+       without a load.
+     - minor
+     - Bit 0's new term is built from the old net (an OAI21 and an
+       inverter), and the patch step stops if a net that loses a pin is
+       left without a load.
+     - the patch step, own loadless check on revision 3's layout
+   * - D50
+     - The flop's output reaches six pins over several groups, and the
+       moved pins sit in the densest part of the register block, where the
+       router may find no access with every other net held.
+     - minor
+     - An inverter after QN drives the gates that need ``freeze``, and the
+       stage routed every changed net with no violation.
+     - the ECO stage's report, the sign-off's electrical and routing checks
+   * - D51
+     - The plan leaves open the order in which spares are taken, though the
+       flop, the AOI22 and the NOR2s join each other's pins.
+     - minor
+     - The flop is taken first, the nearest with a leaf of its own, and the
+       gates then move and swap among free spares until the wire to their
+       pins gains nothing. The record lists each choice.
+     - the patch step's log and revision 3's run record

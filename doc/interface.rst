@@ -3,8 +3,8 @@ Ulva-TKA interface
 
 This document says what you see at the ports and registers of ``ulva_tka``.
 The arithmetic behind the results is in the Ulva-TKA specification. It
-describes revision 2, which releases 1.2 and 1.3 carry. Section Revisions lists
-what differs from revision 1 (releases 1.0 and 1.1).
+describes revision 3, which release 1.6 carries. Section Revisions lists
+what differs in revisions 1 and 2.
 
 Ports
 -----
@@ -182,7 +182,7 @@ low. Addresses are byte addresses of 32-bit words.
    * - 0x000
      - ``ID``
      - RO
-     - 0x544B4102; the low byte is the revision
+     - 0x544B4103; the low byte is the revision
    * - 0x004
      - ``STATUS``
      - RO
@@ -214,7 +214,7 @@ low. Addresses are byte addresses of 32-bit words.
    * - 0x020
      - ``CTRL``
      - RW
-     - bit 0 ``in_order``: the K and V streams read their keys strictly in rank order; bits 31:1 read 0 and ignore writes
+     - bit 0 ``in_order``: the K and V streams read their keys strictly in rank order; bit 1 ``freeze``: ``GROUPS``, ``LOADS``, ``CONFLICTS`` and ``STALLS`` hold their values; bits 31:2 read 0 and ignore writes
 
 All registers reset to 0 except ``ID``. An ``EVENTS`` bit is set by its event
 and cleared by writing 1 to it. The clear takes effect before its access
@@ -228,7 +228,8 @@ counted. ``CONFLICTS`` counts the cycles in which both streams wanted the same
 bank.
 
 ``CTRL`` is cleared by the core reset (``rst_n``) and kept through an APB
-reset alone. With ``in_order`` clear, each stream takes the lowest-ranked
+reset alone, both bits alike. A ``CTRL`` write cut off by ``presetn``
+changes both bits or neither. With ``in_order`` clear, each stream takes the lowest-ranked
 unread key of its head that lies in a free bank, as described in the
 specification's section Full precision. With ``in_order`` set, each stream
 takes only the lowest-ranked unread key of its head, and waits while that
@@ -241,11 +242,25 @@ and 256.05 cycles a group on the slowest rank mix that it found
 (``in_order_worst``). The specification's section Full precision gives the
 cases.
 
+While ``freeze`` is set, the four event counters ``GROUPS``, ``LOADS``,
+``CONFLICTS`` and ``STALLS`` keep their values, so that you can read all four
+as one snapshot, and the events of that time are never counted later.
+``EVENTS``, ``STATUS``, the streams and every result are the same whether
+the bit is set or not. A counter keeps wrapping from 0xFFFFFFFF to 0 at its
+next counted event. Every write to ``CTRL`` loads both bits, so write back
+``in_order`` with ``freeze``, and ``freeze`` with ``in_order``.
+
 You can write ``CTRL`` at any time, with traffic running. The core serves
-the access in one ``clk`` cycle, and the bit takes its new value at the edge
-that ends that cycle, so every read that the gather scheduler chooses from
-the next cycle on follows it. The APB access ends several ``pclk`` cycles
-later. A head that is read partly in each order still gives the same
+the access in one ``clk`` cycle, and both bits take their new values at the
+edge that ends that cycle, so every read that the gather scheduler chooses
+from the next cycle on follows ``in_order``. In that cycle the counters
+still follow the old value of ``freeze``: an event in the cycle that serves
+a write that sets ``freeze`` is counted, and an event in the cycle that
+serves a write that clears it is not. That cycle lies inside the APB
+access, so software can rely on this: every event before the access
+starts is counted, and after a write that sets ``freeze`` no event after
+the access ends is counted until a write clears it. The APB access ends
+several ``pclk`` cycles later. A head that is read partly in each order still gives the same
 results, because each stream keeps its own set of unread keys and every row
 carries its key's position.
 
@@ -274,12 +289,18 @@ Revisions
      - 0x000 to 0x01C; an access to 0x020 ends with ``apb_pslverr``
    * - 2
      - 0x544B4102
-     - 1.2, 1.3
-     - adds ``CTRL`` at 0x020; every other address behaves as in revision 1
+     - 1.2 to 1.5
+     - adds ``CTRL`` at 0x020 with bit 0 ``in_order``; every other address behaves as in revision 1
+   * - 3
+     - 0x544B4103
+     - 1.6
+     - adds ``CTRL`` bit 1 ``freeze``; every other bit and address behaves as in revision 2
 
 The ports, the streams, the reset behaviour and the results are the same in
-both revisions. Software that never writes ``CTRL`` sees no difference
-except the value of ``ID``.
+every revision. Software that never writes ``CTRL`` sees no difference
+except the value of ``ID``. In revision 2, bit 1 of ``CTRL`` read 0 and
+ignored writes, so software written for revision 2 that writes ``CTRL``
+with bit 1 set holds the counters in revision 3.
 
 Resets
 ------

@@ -547,8 +547,12 @@ called for no change to it other than the top's ``KEYS_PER_CYCLE`` default.
 The outline above is fixed with it. Revision 2 (``CTRL.in_order``) was made
 as an ECO on release 1.1's routed layout for release 1.2, and its RTL and
 bench changes stand in ``rtl/`` and ``tb/`` from release 1.3 on, which was
-laid out anew from them. An RTL change needs a reason from a report, a
-review or a failing test, given in its commit and in the run records.
+laid out anew from them. Revision 3 (``CTRL.freeze``) is a metal-only
+change on release 1.5's layout for release 1.6 (section Spare cells).
+``rtl/`` and ``tb/`` stay at revision 2, and revision 3's changes are the
+patches in ``eco/``, which the build applies to copies. An RTL change needs
+a reason from a report, a review or a failing test, given in its commit and
+in the run records.
 
 Floorplan
 ~~~~~~~~~
@@ -907,6 +911,80 @@ cell lies within 30 um of a group, every spare input is on its group's
 tie net, no spare output has a load, and every spare flop is clocked from
 ``clk``.
 
+Revision 3 on the spares
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision 3 adds ``CTRL.freeze`` (the Ulva-TKA interface, section
+Registers) on release 1.5's layout. The changed logic is found by
+synthesizing the patched RTL with the same script and simulating both
+netlists: 18 compare points differ, the enables of the 16 clock gates of
+the four event counters and bits 0 and 1 of the read data, and the new
+register. ``eco/spares.toml`` maps the change onto spare functions. Each
+input that an existing net supplies is named by its function over
+registers and ports, and each moved pin by the compare point that it feeds
+and the function of the net that it is on. The flow finds those nets by
+simulation and proves each one with an SMT solver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - How
+   * - The ``freeze`` register
+     - DFFHQNx1, AOI22, NOR2, three inverters
+     - The flop holds ``freeze`` itself and an inverter gives it from QN.
+       The AOI22 forms the complement of the next value (write data under
+       the ``CTRL`` write strobe, or the held bit when neither the strobe
+       nor the reset is high, from the NOR2), and an inverter gives D. The
+       APB request register holds bit 1 of the write data only as its
+       complement, so a third inverter gives it. The strobe holds the
+       reset's complement, so the flop clears on the reset's clock edges
+       without a reset pin.
+   * - Counter enables
+     - two NOR2, two NAND2, two inverters
+     - Each counter's four clock gates share one enable gate, an OR of the
+       reset and the event. Only that gate's event pin moves, to the event
+       AND NOT ``freeze`` (a NOR2 of the event's complement and
+       ``freeze``, or a NAND2 and an inverter where the gate reads the
+       complement), so the event nets keep their other loads (``EVENTS``
+       and the scan chain).
+   * - Read-back of bit 1
+     - NOR2
+     - The ``CTRL`` decode's pin of bit 1's OR3 moves to the decode AND
+       NOT ``freeze``, so bit 1 reads ``freeze`` at ``CTRL``.
+   * - ``ID`` bit 0
+     - OAI21, inverter
+     - In bit 0's OA211, the ``CTRL`` decode's complement moves to the
+       existing net that is high for words other than 0, and the
+       ``in_order`` complement's pin moves to that complement AND (word
+       not 0 OR ``CTRL``), built from the old net so that its inverter
+       keeps a load. Bit 0 then reads 1 at ``ID`` and ``in_order`` at
+       ``CTRL``.
+
+A NOR2 may also be made from an OAI21 whose B input stays on its TIEHI
+net. The flop is taken first, the nearest one to the moved pins that has a
+clock leaf of its own, because a flop on another register's leaf shares
+that register's skew and a metal-only change cannot move it. Of the 48
+spare flops, 38 have a leaf of their own (section Clock structure). The
+gates then take the free spares of their functions with the least wire to
+the pins that they join, by moves and swaps until none gains. The gates on
+the read decode, whose nets have the least setup margin of those that the
+change loads, weigh four times as much. The used flop
+(``spare_g01_dff_0``) is revision 3's only unscanned register besides the
+synchronizers. No scan chain loads it, so in capture the enables of the
+counters' 16 clock gates depend on a register that test patterns do not
+set, which costs test coverage of the counters.
+
+The stage lifts dont_touch from the used spares and the tie nets that they
+leave, joins them, sets dont_touch again, and routes only the changed nets
+(new nets, nets that lose or gain a pin, and those tie nets) with every
+other net held. It stops on a routing violation, on a moved, resized,
+added or removed cell, on any other net's changed wire, on a slew or
+capacitance violation, or on negative setup or hold slack after
+extraction. The run record ``runs/eco2-1.rst`` lists each used spare, its
+function and its wire, and the masks that change.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
@@ -997,8 +1075,8 @@ see little skew.
 The 48 spare flops (section Spare cells) are sinks of the free-running
 branch, which has 1,561 sinks in release 1.5. They stand all over the
 core, where the branch otherwise serves control, ingest and the port
-registers, so the tree builder gave 47 of them a leaf of their own, 7 to 9
-buffers below ``clk``, and built 3,418 buffers where it built 3,117 on
+registers, so the tree builder gave 38 of them a leaf of their own, put the
+other 10 on leaves of nearby registers, 7 to 9 buffers below ``clk``, and built 3,418 buffers where it built 3,117 on
 release 1.4's placement. At SS the spare flops arrive at 366.5 to 392.2 ps,
 inside the block's spread, so neither end of the skew is a spare. The tree
 as a whole came out later: its mean arrival at SS rose from 365.1 to
