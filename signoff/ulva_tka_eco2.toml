@@ -118,7 +118,8 @@ top = "tb_ulva_tka"
 files = ["$eco/src/tb/tb_ulva_tka.sv"]
 plusargs = ["+test=reset_apb", "+test=reset_both", "+test=in_order_one_bank", "+test=in_order_toggle",
     "+test=in_order_reset_core", "+test=in_order_reset_apb", "+test=in_order_reset_both",
-    "+test=in_order_reset_access", "+test=in_order_worst"]
+    "+test=in_order_reset_access", "+test=in_order_worst", "+test=freeze_ctrl", "+test=freeze_groups",
+    "+test=freeze_random +seed=3", "+test=freeze_write_event"]
 
 # this layout's own goals: no figure worse than release 1.1's, and the clock
 # skew of release 1.0
