@@ -37,6 +37,9 @@ cases_current() {
 step formats "${PYTHON}" model/check_formats.py
 step cases cases_current
 step function signoff run signoff/ulva_tka.toml --only lock,design,bench,coverage,mutants -j "${THREADS}" --out build/signoff/ci-function
+step revision-sources make eco2-sources
+step revision-function signoff run signoff/ulva_tka_eco2.toml --only design,bench,coverage,mutants -j "${THREADS}" \
+    --out build/signoff/ci-function-eco2
 step layout make ci THREADS="${THREADS}"
 
 echo
