@@ -245,8 +245,10 @@ cases.
 While ``freeze`` is set, the four event counters ``GROUPS``, ``LOADS``,
 ``CONFLICTS`` and ``STALLS`` keep their values, so that you can read all four
 as one snapshot, and the events of that time are never counted later.
+When you clear the bit, each counter goes on from the value that it held.
 ``EVENTS``, ``STATUS``, the streams and every result are the same whether
-the bit is set or not. A counter keeps wrapping from 0xFFFFFFFF to 0 at its
+the bit is set or not, so a ``load_done`` or ``group_done`` event still
+sets its ``EVENTS`` bit while the counters are held. A counter keeps wrapping from 0xFFFFFFFF to 0 at its
 next counted event. Every write to ``CTRL`` loads both bits, so write back
 ``in_order`` with ``freeze``, and ``freeze`` with ``in_order``.
 
