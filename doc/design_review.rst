@@ -398,8 +398,9 @@ top-level testbench.
      - minor
      - The interface says that every ``CTRL`` write loads both bits and
        that bit 1 had no effect before revision 3.
-     - bench run ``freeze_ctrl`` (a write of ``in_order`` alone while
-       frozen, a write of 0xFFFFFFFF that reads back 0x3)
+     - bench run ``freeze_ctrl`` (all 16 transitions between the four
+       values of bits 1 and 0, and writes of ones that read back bits
+       31:2 as 0)
    * - D39
      - The cycle that serves a ``CTRL`` write, in which the counters still
        follow the old ``freeze``, lies inside the APB access and shows at
@@ -417,7 +418,7 @@ top-level testbench.
      - minor
      - The function is that of revision 2's counters with a gated enable,
        and the wrap is unchanged.
-     - see the run record of release 1.6 for the bench's deposit run
+     - not covered: no run loads a counter near 0xFFFFFFFF
    * - D41
      - The resets and changes in mid-traffic need exact statements: a
        ``CTRL`` write cut off by ``presetn``, a load or group that
@@ -427,8 +428,10 @@ top-level testbench.
      - The interface states each case. A core reset clears both bits, an
        APB reset alone keeps both, and a cut-off write changes both or
        neither.
-     - bench runs ``freeze_ctrl`` and ``freeze_random``, and the reset runs
-       of revision 2
+     - bench runs ``freeze_ctrl`` (core reset, APB reset alone) and
+       ``freeze_random`` (results, ``EVENTS`` and ``STATUS`` under random
+       writes); a ``CTRL`` write cut off by ``presetn`` is tested for bit 0
+       only
    * - D42
      - The ``ID`` row, the ``CTRL`` row and the revisions table of the
        interface go stale.
