@@ -285,6 +285,7 @@ signoff: $(BUILD_DIR)/final.gds $(ECO2_DIR)/final.gds
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) $(ECO2_OWN) || status=1;) \
 	$(MAKE) eco2-equivalence || status=1; \
 	$(MAKE) eco2-masks || status=1; \
+	$(MAKE) eco2-gate-runs || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
@@ -456,6 +457,32 @@ $(ECO2_DIR)/masks.txt: $(BUILD_DIR)/final.gds $(ECO2_DIR)/final.gds scripts/comp
 		> $(ECO2_DIR)/masks.log 2>&1 || { tail -5 $(ECO2_DIR)/masks.log; exit 1; }
 	tail -2 $(ECO2_DIR)/masks.log
 	mv $@.new $@
+
+# Revision 3's freeze runs on the ECO's final netlist, without delays. The
+# sign-off's gate-level runs are the design's list, which holds none of
+# them. ECO2_GATE_NETLIST names another netlist, such as release 1.5's
+# build/flow/final.v, on which the runs must fail.
+ECO2_GATE_NETLIST ?= $(ECO2_DIR)/final.v
+ECO2_GATE_DIR ?= $(ECO2_DIR)/gate-runs
+ECO2_GATE_RUNS := freeze_ctrl freeze_write_event freeze_groups freeze_random+seed=3
+
+.PHONY: eco2-gate-runs
+eco2-gate-runs: $(ECO2_SOURCES)/done
+	@test -f $(ECO2_GATE_NETLIST) || { echo "FAIL  freeze runs on the netlist: no $(ECO2_GATE_NETLIST)"; exit 1; }
+	rm -rf $(ECO2_GATE_DIR) && mkdir -p $(ECO2_GATE_DIR)
+	$(OWN_PYTHON) scripts/own/sim_netlist.py $(ECO2_GATE_NETLIST) $(ECO2_GATE_DIR)/netlist_sim.v
+	@failed=0; for run in $(ECO2_GATE_RUNS); do \
+		args=$$(echo "+test=$$run" | sed 's/+seed/ +seed/'); \
+		if $(call simulate_gates,$(ECO2_GATE_DIR)/$$run.log,tb_ulva_tka,$(ECO2_SOURCES)/tb/tb_ulva_tka.sv \
+			$(ECO2_GATE_DIR)/netlist_sim.v $(OWN_CELL_MODELS) $(sort $(wildcard $(ECO2_SOURCES)/tb/macros/*.v)),$$args) \
+			&& grep -q "^BENCH PASS" $(ECO2_GATE_DIR)/$$run.log; then \
+			echo "PASS  $$args on $(ECO2_GATE_NETLIST): $$(grep -h 'result beats checked\|: done\|errors' \
+				$(ECO2_GATE_DIR)/$$run.log | tail -1)"; \
+		else \
+			echo "FAIL  $$args on $(ECO2_GATE_NETLIST): $$(grep -h -i 'error\|BENCH' $(ECO2_GATE_DIR)/$$run.log | head -1)"; \
+			failed=1; \
+		fi; \
+	done; exit $$failed
 
 # Equivalence of revision 3's final netlist with the patched RTL, and its
 # hand-off views, by the same rules as release 1.5's in revision 3's folder
