@@ -438,7 +438,8 @@ top-level testbench.
      - minor
      - The tables give revision 3 (0x544B4103, release 1.6) and bit 1.
      - bench run ``freeze_ctrl`` (``ID`` and ``CTRL`` reads), on the RTL and
-       in the sign-off's gate-level runs
+       on the final netlist (``make eco2-gate-runs``); the sign-off's
+       gate-level runs of the design's list read the new ``ID``
    * - D43
      - The APB request register holds bit 1 of the write data only as its
        complement (QN), and no net carries the true bit, so the planned
@@ -447,7 +448,8 @@ top-level testbench.
      - The mapping names each input by its function, so the query found
        no net and stopped, and the plan gained an inverter for the bit.
      - the patch step's proofs, the equivalence proof of the final
-       netlist, bench run ``freeze_ctrl`` in the gate-level runs
+       netlist, bench runs ``freeze_ctrl`` and ``freeze_write_event`` on
+       the final netlist (``make eco2-gate-runs``)
    * - D44
      - The own spare check fails every layout in which a spare is used.
      - serious
