@@ -20,7 +20,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--hints", required=True)
+    parser.add_argument("--hints", help="stages of the netlist's synthesis; none for two netlists")
+    parser.add_argument("--golden-netlist", help="a synthesized netlist as the golden, in place of the RTL reference")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--budget", default="1500")
     parser.add_argument("libraries", nargs="+")
@@ -33,24 +34,34 @@ def main():
     print(f"eqcheck job: netlist {args.netlist} without scan_out")
     netlist = pathlib.Path(args.netlist).read_text()
     (inputs / "netlist.v").write_text(without_scan_outputs(netlist))
-    shutil.copytree(args.hints, inputs / "hints", dirs_exist_ok=True)
+    golden = "in/reference.v"
+    coarse = "true"
+    hints = ""
+    if args.golden_netlist:
+        print(f"eqcheck job: golden {args.golden_netlist} without scan_out")
+        golden_text = pathlib.Path(args.golden_netlist).read_text()
+        (inputs / "golden.v").write_text(without_scan_outputs(golden_text))
+        golden = "in/golden.v"
+        coarse = "false"
+    if args.hints:
+        shutil.copytree(args.hints, inputs / "hints", dirs_exist_ok=True)
+        hints = "hints: ['in/hints']\n"
 
     libraries = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in args.libraries)
     job = f"""input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['{golden}', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: 'ulva_tka'
 verilog_design2_top: 'ulva_tka'
 liberty_files: [{libraries}]
 mode: replace
 golden_x: free
-coarse_cells: true
+coarse_cells: {coarse}
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {{scan_en: 0}}
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
-hints: ['in/hints']
-threads: {args.threads}
+{hints}threads: {args.threads}
 budget_wall_s: {args.budget}
 report_json: 'report.json'
 log_file: 'eqcheck.log'

@@ -41,6 +41,15 @@ prove = $(TIME) $(GATESYN) ref --top ulva_tka -G KEYS_PER_CYCLE=$(KEYS_PER_CYCLE
 	--threads $(THREADS) $(EQUIVALENCE_LIBS) && \
 	cd "$$(realpath $(1))" && $(TIME) $(EQCHECK) --config job.yaml
 
+# Equivalence of two netlists, the RTL's reference giving only the boxes'
+# ports: $(call prove_netlists,folder,golden netlist,netlist)
+prove_netlists = $(TIME) $(GATESYN) ref --top ulva_tka -G KEYS_PER_CYCLE=$(KEYS_PER_CYCLE) --ignore-assertions \
+	$(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
+	--findings $(1)/in/reference.findings -o $(1)/in/reference.v $(RTL_DIR)/*.v && \
+	python3 tools/eqcheck_job.py --folder $(1) --netlist $(3) --golden-netlist $(2) \
+	--threads $(THREADS) $(EQUIVALENCE_LIBS) && \
+	cd "$$(realpath $(1))" && $(TIME) $(EQCHECK) --config job.yaml
+
 EQUIVALENCE_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64,$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
