@@ -285,6 +285,7 @@ signoff: $(BUILD_DIR)/final.gds $(ECO2_DIR)/final.gds
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) $(ECO2_OWN) || status=1;) \
 	$(MAKE) eco2-equivalence || status=1; \
 	$(MAKE) eco2-equivalence-synth || status=1; \
+	$(MAKE) eco2-equivalence-netlists || status=1; \
 	$(MAKE) eco2-masks || status=1; \
 	$(MAKE) eco2-gate-runs || status=1; \
 	exit $$status
@@ -309,14 +310,22 @@ $(BUILD_DIR)/equivalence_final/passed: $(BUILD_DIR)/final.def $(STAMPS)/equivale
 	touch $@
 
 # Equivalence of the synthesized netlist with the RTL. For revision 3
-# (make eco2-equivalence-synth) it is the first link of a chain that the
-# sign-off's equiv check, the final netlist against that synthesis,
-# completes; the direct proof (make eco2-equivalence) is still run.
+# (make eco2-equivalence-synth) it is the first link of a chain from the
+# patched RTL to the final netlist, which the direct proof (make
+# eco2-equivalence, still run) did not reach.
 equivalence-synth:
 	rm -rf $(BUILD_DIR)/equivalence_synth
 	mkdir -p $(BUILD_DIR)/equivalence_synth/in
 	$(call prove,$(BUILD_DIR)/equivalence_synth,$(BUILD_DIR)/synth.v)
 	touch $(BUILD_DIR)/equivalence_synth/passed
+
+# Equivalence of the synthesized netlist with the final one. For revision 3
+# (make eco2-equivalence-netlists) it is the second link of that chain.
+equivalence-netlists:
+	rm -rf $(BUILD_DIR)/equivalence_netlists
+	mkdir -p $(BUILD_DIR)/equivalence_netlists/in
+	$(call prove_netlists,$(BUILD_DIR)/equivalence_netlists,$(BUILD_DIR)/synth.v,$(BUILD_DIR)/final.v)
+	touch $(BUILD_DIR)/equivalence_netlists/passed
 
 # Early sign-off of constraints and taps on the placed layout
 early: $(BUILD_DIR)/placed.def
@@ -505,9 +514,12 @@ ECO2_AS_BUILD = BUILD_DIR=$(ECO2_DIR) RTL_DIR=$(ECO2_SOURCES)/rtl SIGNOFF_OUT=$(
 eco2-equivalence: $(ECO2_DIR)/final.def
 	$(MAKE) --no-print-directory equivalence-final $(ECO2_AS_BUILD)
 
-.PHONY: equivalence-synth eco2-equivalence-synth
+.PHONY: equivalence-synth eco2-equivalence-synth equivalence-netlists eco2-equivalence-netlists
 eco2-equivalence-synth: $(ECO2_DIR)/synth.v
 	$(MAKE) --no-print-directory equivalence-synth $(ECO2_AS_BUILD)
+
+eco2-equivalence-netlists: $(ECO2_DIR)/synth.v $(ECO2_DIR)/final.def
+	$(MAKE) --no-print-directory equivalence-netlists $(ECO2_AS_BUILD)
 
 eco2-handoff: $(ECO2_DIR)/final.gds
 	$(MAKE) --no-print-directory handoff $(ECO2_AS_BUILD)
