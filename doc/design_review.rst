@@ -483,9 +483,9 @@ top-level testbench.
      - The flop holds ``freeze`` itself, with an inverter after QN, and the
        whole final netlist is proved against the patched RTL.
      - equiv and rtl in revision 3's sign-off, ``make
-       eco2-equivalence-synth``; not covered by the direct proof of the
-       final netlist (``make eco2-equivalence``), which ended with no
-       answer in run signoff-16
+       eco2-equivalence-synth`` and ``make eco2-equivalence-netlists``;
+       not covered by the direct proof of the final netlist (``make
+       eco2-equivalence``), which ended with no answer in run signoff-16
    * - D48
      - The used flop is on no scan chain, so the counters' clock gate
        enables depend on a register that test patterns do not load, and

@@ -7,10 +7,42 @@ as a hard macro and connect three streams, an APB port, two clocks, two
 resets, the scan ports and the supplies. The views and figures in this guide
 are those of release 1.5, from run signoff-15, a build of commit e9ec35e
 from a clean checkout, in which the sign-off command gave SIGNOFF PASS and
-every one of the project's own checks passed. Release 1.5 carries revision 2
-of the design (the Ulva-TKA interface, section Revisions). The figures that
-a later layout can change are collected under `Figures for integration`_,
-each with the run that produced it.
+every one of the project's own checks passed, and of release 1.6, which
+changes release 1.5 on metal only. Release 1.5 carries revision 2 of the
+design and release 1.6 revision 3 (the Ulva-TKA interface, section
+Revisions). The figures that a later layout can change are collected under
+`Figures for integration`_, each with the run that produced it.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with revision 3 made on metal only (run
+signoff-16 built both from a clean checkout of commit 957bb92): ``CTRL``
+bit 1 (``freeze``) holds the four event counters, and ``ID`` reads
+0x544B4103. Fifteen of release 1.5's spare cells (specification, section
+Spare cells) were joined by wires and vias, and 33 nets were routed again.
+No cell was added, removed, resized or moved, and the fill and taps are
+release 1.5's. If you integrated release 1.5 you must take again:
+
+- The GDS masks V1 to V6 and M2 to M7, which are the only layers that
+  differ (``make eco2-masks`` in run signoff-16). M1, M8, M9 and every
+  layer of the cells are release 1.5's.
+- The netlist (``ulva_tka.v``): the same instances, with 15 spare cells
+  now connected, 15 new nets and 7 pins of existing cells on other nets.
+  The used spare flop ``spare_g01_dff_0`` holds ``freeze`` and is on no
+  scan chain. A netlist check at the chip that takes the spare cells out
+  by name must keep the 15 used ones (listed in run record eco2-1).
+- The parasitics and the timing views. The Liberty models have the same
+  842 pins, 1,678 arcs and area as release 1.5's. In the SDC files 1,668
+  of the 1,670 port delays moved, by at most 1.5 ps at SS, 0.1 ps at TT
+  and under 0.05 ps at FF; hold without port drive stays +9.4 ps at FF
+  (``make handoff-compare`` in run signoff-16).
+- The register map: ``CTRL`` bit 1 and the new ``ID``. Software that
+  writes ``CTRL`` with bit 1 set now holds the counters.
+
+Nothing changes at the pins. The abstract is byte for byte release 1.5's
+(``make handoff-compare``), and the scan chains and their order are
+release 1.5's.
 
 Release 1.5
 -----------
@@ -460,7 +492,9 @@ Figures for integration
 -----------------------
 
 Figures marked as estimates rest on the macros' typical-only views or on the
-specified macro powers.
+specified macro powers. They are release 1.5's. Run signoff-16 gave release
+1.6 the same figures to the precision shown; its sign-off timing moved by
+at most 1.7 ps at any corner.
 
 .. list-table::
    :header-rows: 1

@@ -70,3 +70,12 @@ release-10,2026-12-25,cf45bd9,sign-off --release,0.0245,0.0,0.0094,17,0,13306,80
 ci-15,2026-12-25,4c88415,make test,,,,,,,,.ci/run in a clean clone with an empty home: 4 passed and 0 failed
 clock-probe-15,2026-12-25,e9ec35e,clock-probe,,,,,,,,make clock-probe on release 1.4's and on signoff-15's routed layout: the clock stage stopped with FLW-0997 on the one damaged held net both times
 drc-seeds-15,2026-12-25,e9ec35e,sign-off --only drc --seed (12 seeds),,,,,0,,,signoff-15's GDS: twelve more DRC draws (seeds 26 22 1 38 32 40 43 3 33 28 36 15) each passed with 0 judged markers; with the default draw 439 of 594 windows covered (scripts/drc_windows.py); runs/signoff-15.rst
+eco2-1,2026-12-25,fa91336,metal-only ECO,0.0203,0.0,0.0031,,0,13306,80788,working tree on a copy of signoff-15's build: revision 3 on 15 spare cells (14 gates and the flop spare_g01_dff_0); 7 pins moved; 33 nets routed again; 0 cells moved or added; 0 other nets changed; 0 routing violations; setup and hold (flow timing) as before; runs/eco2-1.rst
+signoff-16,2026-12-25,957bb92,sign-off,0.0245,0.0,0.0094,,0,13306,80788,make signoff from a clean clone with --record: release 1.5's configuration SIGNOFF PASS (27 passed) with signoff-15's figures; every own check passed; equivalence-final proved; runs/signoff-16.rst
+signoff-16 rev3,2026-12-25,957bb92,sign-off,0.0245,0.0,0.0094,,0,13306,80788,same run; signoff/ulva_tka_eco2.toml: SIGNOFF PASS (28 passed); frozen 9 of 9; goals met (0 cells added or removed or resized or moved; 33 of at most 33 nets rerouted); every own check passed; masks V1-V6 and M2-M7 changed; eco2-equivalence ended with no answer (exit 2; pending); wire 749329 um
+eq-16,2026-12-25,062f8cf,equivalence,,,,,,,,revision 3's final netlist against the patched RTL by hand in signoff-16's clone with other hints (release 1.5's stages; both sets; none): each ended with no answer (exit 2); make eco2-equivalence-synth (patched RTL against its synthesis; at 8b5da53 in the same clone) and make eco2-equivalence-netlists (that synthesis against the final netlist; in a clean clone of 062f8cf that rebuilt both layouts with the same final DEF) both proved; runs/signoff-16.rst
+gate-16,2026-12-25,8b5da53,eco2-gate-runs,,,,,,,,signoff-16's clone: freeze_ctrl freeze_write_event freeze_groups freeze_random on revision 3's final netlist passed; on release 1.5's (ECO2_GATE_NETLIST) all four failed as they must; runs/signoff-16.rst
+drc-seeds-16,2026-12-25,957bb92,sign-off --only drc --seed (9 seeds),,,,,0,,,signoff-16's revision 3 GDS: nine more DRC draws (seeds 27 24 14 16 19 42 32 30 55) each passed with 0 judged markers; with the default draw all 25 windows that the 33 changed nets cross were covered and 397 of 594 in all (scripts/drc_windows.py); runs/signoff-16.rst
+release-11,2026-12-25,5d70fb7,sign-off --release,0.0245,0.0,0.0094,,0,13306,80788,signoff-16's release 1.5 layout under the release bars: SIGNOFF PASS (28 passed); record 29 of 29
+release-12,2026-12-25,5d70fb7,sign-off --release,0.0245,0.0,0.0094,,0,13306,80788,signoff-16's revision 3 layout (signoff/ulva_tka_eco2.toml) under the release bars: SIGNOFF PASS (29 passed); frozen 9 of 9; goals 15 of 15; record 29 of 29
+ci-16,2026-12-25,5d70fb7,make test,,,,,,,,.ci/run in a clean clone with an empty home and THREADS=4: 6 passed and 0 failed
