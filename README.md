@@ -57,7 +57,7 @@ Release 1.5 (commit f8be8fa) stays signed off.
 | 1.3 | d67f634 (its layout inputs are those of 5dbbdf5, built in run `signoff-13`) | Revision 2 in `rtl/` and `tb/`, laid out anew: the clock tree built among unfenced registers, with buffers ahead of early macro clock pins and without the result port clocking; the tie cells that the scan swap left without a load removed; a stage that moves a cell of each sorter net over 1.3 on the routed layout. The abstract is byte for byte release 1.2's. Not signed off: clock skew 57.4 ps against 51. |
 | 1.4 | 0c85e88 (its layout inputs are those of 70f5c9b, built in run `signoff-14`) | The clock leaves balanced twice: by buffer sizes at the tree stage, and on the extracted routed tree by a new clock stage that resizes buffers on short nets, puts delay buffers after leaves that stay early and routes only the changed clock nets. Clock skew 41.5 ps at SS. The abstract is byte for byte release 1.3's. SIGNOFF PASS. |
 | 1.5 | f8be8fa (its layout inputs are those of e9ec35e, built in run `signoff-15`) | 48 spare-cell groups in the base layers, placed by query after the fences go and before the tree: four inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, XOR2, BUFx4 and a flop on the free-running clock each, with their own ties; every logic cell within 28.9 um of a group. A new own check and its probe, and a probe of the clock stage. The abstract is byte for byte release 1.4's. SIGNOFF PASS. |
-| 1.6 | RELEASE_COMMIT (its layout inputs are those of 957bb92, built in run `signoff-16`) | Revision 3 (ID 0x544B4103): `CTRL` bit 1, `freeze`, holds GROUPS, LOADS, CONFLICTS and STALLS. A metal-only ECO on release 1.5's final layout (`eco2-*` targets): 14 spare gates and the spare flop `spare_g01_dff_0` joined by wires and vias, 7 pins moved, 33 nets routed again with every other net held; no cell added, removed, resized or moved; masks V1 to V6 and M2 to M7 changed. `rtl/` and `tb/` stay revision 2; the revision is a pair of patches in `eco/`. The abstract is byte for byte release 1.5's. SIGNOFF PASS on both configurations; the project's own direct proof of the final netlist is open. |
+| 1.6 | 86fc82d (its layout inputs are those of 957bb92, built in run `signoff-16`) | Revision 3 (ID 0x544B4103): `CTRL` bit 1, `freeze`, holds GROUPS, LOADS, CONFLICTS and STALLS. A metal-only ECO on release 1.5's final layout (`eco2-*` targets): 14 spare gates and the spare flop `spare_g01_dff_0` joined by wires and vias, 7 pins moved, 33 nets routed again with every other net held; no cell added, removed, resized or moved; masks V1 to V6 and M2 to M7 changed. `rtl/` and `tb/` stay revision 2; the revision is a pair of patches in `eco/`. The abstract is byte for byte release 1.5's. SIGNOFF PASS on both configurations; the project's own direct proof of the final netlist is open. |
 
 Each release builds from a clean checkout of the commit named for its
 layout inputs with `make signoff` and `make handoff`: release 1.0 was
