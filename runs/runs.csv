@@ -79,3 +79,4 @@ drc-seeds-16,2026-12-25,957bb92,sign-off --only drc --seed (9 seeds),,,,,0,,,sig
 release-11,2026-12-25,5d70fb7,sign-off --release,0.0245,0.0,0.0094,,0,13306,80788,signoff-16's release 1.5 layout under the release bars: SIGNOFF PASS (28 passed); record 29 of 29
 release-12,2026-12-25,5d70fb7,sign-off --release,0.0245,0.0,0.0094,,0,13306,80788,signoff-16's revision 3 layout (signoff/ulva_tka_eco2.toml) under the release bars: SIGNOFF PASS (29 passed); frozen 9 of 9; goals 15 of 15; record 29 of 29
 ci-16,2026-12-25,5d70fb7,make test,,,,,,,,.ci/run in a clean clone with an empty home and THREADS=4: 6 passed and 0 failed
+ci-16b,2026-12-25,279b79f,make test,,,,,,,,.ci/run in a clean clone with an empty home (THREADS 8): 6 passed and 0 failed

@@ -351,4 +351,7 @@ home folder and ``THREADS=4``, beside the release runs, ended ``6 passed,
 (design, bench, coverage and mutants of revision 3 on the patched sources)
 and layout. The commits after 5d70fb7 add ``make
 eco2-equivalence-netlists`` and its job in ``tools/``, which ``make test``
-does not run, and records and documents.
+does not run, and records and documents. ``make test`` ran again in a
+clean clone of 279b79f, the commit that names the release, with an empty
+home folder and the default 8 threads (run ci-16b), and ended ``6 passed,
+0 failed``.
