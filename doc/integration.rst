@@ -355,7 +355,8 @@ Clocks and port budgets
      - the APB slave, its side of the register crossing, scan chain 0
 
 The two clocks are asynchronous, and the block handles every path between
-them (the Ulva-TKA specification, section Clocks and resets). The block was
+them (the Ulva-TKA specification, section Clocks and resets). ``pclk`` may
+stop while ``presetn`` is high and no access is in progress. The block was
 signed off with 28 ps of setup and 8 ps of hold uncertainty on both clocks,
 which must cover the jitter of the clocks that you deliver, and with a 5%
 derate on cells and wires.
@@ -466,11 +467,11 @@ the cycles per group without them and the cycles that a window load takes
 into an idle engine. The results are given under `Figures for integration`_.
 The specification allows at most 280 cycles a group with bank conflicts.
 
-A window load whose sketch rows arrive while a group is being ranked takes up
-to 1,067 cycles, since the ranking then shares the sketch macro's port with
-the load (the Ulva-TKA interface, section Window stream). This bound follows
-from the design and was not measured. To keep the ranking going, send each
-load's sketch rows first (the same document, section Window binding).
+A window load sent while the previous window's groups are still computed
+ends only after the last of them has finished its KV reads, because its KV
+rows are held until then (the Ulva-TKA interface, section Window binding).
+To keep the ranking going, send each load's sketch rows first (the same
+section).
 
 Power
 -----

@@ -101,7 +101,8 @@ A group is 18 beats of 128 bits:
    * - 2 + 4h + b
      - dimensions ``16b`` to ``16b+15`` of head ``h``, dimension ``16b+i`` in byte ``i`` (FP8 E4M3)
 
-The engine has four group slots. A group takes a slot at its header beat, and
+The engine has four group slots. A group takes a slot when its header is
+taken, at once or, with all four slots in use, as soon as one is freed, and
 the slot is free again once the group has been ranked and its last query row
 has been read. ``q_ready`` is low only during a core reset and while a group
 header waits for a free slot. With all four slots taken, the engine accepts
@@ -120,19 +121,19 @@ for V). 1024 to 1055 is sketch row ``win_addr - 1024``, holding keys ``8r``
 to ``8r+7`` with key ``k`` in bits ``32(k mod 8)+31:32(k mod 8)``. KV row
 dimension ``d`` is byte ``d mod 32``.
 
-A load ends after 1,056 beats with addresses below 1056 have been accepted,
-and the next such beat starts the next load. Loads are numbered from 0 after
-reset. An address from 1056 to 2047 is accepted, discarded, not counted, and
-sets ``EVENTS.bad_address``. So is a KV row after a load's 1,024th KV row, or
-a sketch row after its 32nd, which keeps a malformed load from writing a bank
-that is still in use. If a load writes one address twice and leaves
-another unwritten, the window's contents and the results of its groups are
-undefined.
+A load ends once its 1,024 KV rows and 32 sketch rows have been accepted,
+and the next KV or sketch row starts the next load. Loads are numbered from
+0 after reset. An address from 1056 to 2047 is accepted, discarded, not
+counted, and sets ``EVENTS.bad_address``. So is a KV row after a load's
+1,024th KV row, or a sketch row after its 32nd, which keeps a malformed load
+from writing a bank that is still in use. If a load writes one address
+twice and leaves another unwritten, the window's contents and the results of
+its groups are undefined.
 
 With the engine free, ``win_ready`` stays high and a load takes 1,056
-cycles. The sketch macro's port is busy one cycle in four while a group is
-ranked, so sketch rows that arrive then are taken at three in every four
-cycles, and such a load takes up to 1,067 cycles.
+cycles. Sketch rows that arrive while a group is ranked are taken at three
+in every four cycles. That group belongs to an earlier window, so the KV
+hold below then also applies, and it sets when the load ends.
 
 Window binding
 ~~~~~~~~~~~~~~
@@ -143,11 +144,12 @@ and so on. Load ``n`` carries window ``n``. The binding is fixed by the query
 stream alone, so the relative timing of the two streams never changes a
 result.
 
-* A group is ranked once all 32 sketch rows of its window are in, and enters
-  the full-precision path once all 1,024 KV rows of its window are in. A
-  group that arrives before its window's load waits.
-* A KV beat of load ``n+1`` is held (``win_ready`` low) until the last group
-  of window ``n`` has finished its KV reads.
+* A group is ranked once its 18 beats and all 32 sketch rows of its window
+  are in, and enters the full-precision path once all 1,024 KV rows of its
+  window are in. A group that arrives before its window's load waits.
+* A KV beat of load ``n+1`` is held until the last group of window ``n`` has
+  finished its KV reads. The engine accepts the held beat and at most one
+  beat after it, and then holds ``win_ready`` low until then.
 * A sketch beat of load ``n`` is held until the last group of window ``n-2``
   has been ranked. Because the stream is in order, the KV beats of load
   ``n-1`` are already behind that point, so with complete loads this rule
@@ -165,12 +167,24 @@ its FP32 max in bits 31 to 0, the same on all four beats. Beats leave in
 group order, then head order 0 to 3, then beat order. When ``res_ready`` is
 low, the result buffer fills and then the engine stops without losing data.
 
+On an idle engine whose window is loaded, with ``res_ready`` high, a group's
+first result beat transfers 418 ``clk`` cycles after its last query beat at
+``KEYS_PER_CYCLE`` = 4, the built configuration, and 291 cycles at 8 (run
+``ports-1``).
+
 Registers
 ---------
 
 The registers are reached over APB3 on ``pclk``. Each access crosses to the
-core clock and back, so it takes several ``pclk`` cycles with ``apb_pready``
-low. Addresses are byte addresses of 32-bit words.
+core clock and back, with ``apb_pready`` low until its last cycle. At the
+nominal clocks an access takes five ``pclk`` cycles, setup phase included,
+or six when its setup phase starts at the edge that ends the previous
+access, and one cycle more when a core reset meets it (run ``ports-1``). At
+any other ratio, with a ``pclk`` period P and a ``clk`` period C, an access
+ends within 8C + 9P of the start of its setup phase, allowing each
+synchronizer to resolve a cycle late. Addresses are byte addresses of
+32-bit words, and bits that the table does not name read 0 and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +200,11 @@ low. Addresses are byte addresses of 32-bit words.
    * - 0x004
      - ``STATUS``
      - RO
-     - bits 3:0 group slots taken (one bit a slot); bit 4 KV banks hold a complete window (set by a load's 1,024th KV row, cleared by the next load's first); bit 5 sketch slot 0 and bit 6 sketch slot 1 complete (set by the slot's 32nd sketch row, cleared by the next row for that slot); bit 7 engine busy (any unit busy)
+     - bits 3:0 group slots taken (one bit a slot); bit 4 KV banks hold a complete window (set by a load's 1,024th KV row, cleared by the next load's first); bit 5 sketch slot 0 and bit 6 sketch slot 1 complete (set by the slot's 32nd sketch row, cleared by the next row for that slot); bit 7 the estimator, sorter, gather scheduler, QK or PV holds work (groups that wait for their window and window loads do not set it, so to see that no group is left, read bits 3:0 as well)
    * - 0x008
      - ``EVENTS``
      - W1C
-     - bit 0 ``load_done``, bit 1 ``group_done``, bit 2 ``bad_address``
+     - bit 0 ``load_done`` (a load has ended), bit 1 ``group_done`` (a group's last result beat has left), bit 2 ``bad_address`` (a beat was discarded)
    * - 0x00C
      - ``SCRATCH``
      - RW
@@ -214,7 +228,7 @@ low. Addresses are byte addresses of 32-bit words.
    * - 0x020
      - ``CTRL``
      - RW
-     - bit 0 ``in_order``: the K and V streams read their keys strictly in rank order; bit 1 ``freeze``: ``GROUPS``, ``LOADS``, ``CONFLICTS`` and ``STALLS`` hold their values; bits 31:2 read 0 and ignore writes
+     - bit 0 ``in_order``: the K and V streams read their keys strictly in rank order; bit 1 ``freeze``: ``GROUPS``, ``LOADS``, ``CONFLICTS`` and ``STALLS`` hold their values
 
 All registers reset to 0 except ``ID``. An ``EVENTS`` bit is set by its event
 and cleared by writing 1 to it. The clear takes effect before its access
@@ -224,7 +238,8 @@ in the same ``clk`` cycle as the clear also leaves it set.
 ``STALLS`` counts the cycles in which QK was ready for a K row, or PV for a
 V row, and none was offered while that stream had a head to read. Cycles in
 which QK or PV cannot take a row, such as under result back-pressure, are not
-counted. ``CONFLICTS`` counts the cycles in which both streams wanted the same
+counted, and neither are cycles in which a group waits for its window's KV
+rows. ``CONFLICTS`` counts the cycles in which both streams wanted the same
 bank.
 
 ``CTRL`` is cleared by the core reset (``rst_n``) and kept through an APB
@@ -320,7 +335,7 @@ Each reset is synchronized in its own domain, on assertion and on release.
      - the core, streams and core registers; APB accesses meanwhile end with ``apb_pslverr``
    * - ``presetn``
      - 40 ns
-     - the APB slave only; ``apb_pready`` is low meanwhile, and the streams go on
+     - the APB slave only (``apb_pready`` low within four ``pclk`` edges); the streams go on
 
 When ``rst_n`` falls, ``q_ready``, ``win_ready`` and ``res_valid`` go low on
 a rising ``clk`` edge within four edges, and the rest of the core is reset on
@@ -333,14 +348,17 @@ group after reset belongs to window 0.
 
 APB accesses to core registers end with ``apb_pslverr`` while the core is in
 reset, as the APB side sees it through its synchronizer, and for up to 40 ns
-after ``rst_n`` rises. An access that reached the core before the reset
-completes normally. A write that ends with ``apb_pslverr`` has not been
-performed, and a write that ends without it has been performed exactly once.
+after ``rst_n`` rises. An access that starts 40 ns or more after ``rst_n``
+rises completes normally, and so does one that reached the core before the
+reset. A write that ends with ``apb_pslverr`` has not been performed, and a
+write that ends without it has been performed exactly once.
 
-``presetn`` alone ends any APB access in progress without a response, and
-the reset itself changes no core register or stream. A write cut off this
-way may or may not have been performed, and is never performed more than
-once or after ``presetn`` rises. An access in the first ``pclk`` cycle after
+When ``presetn`` falls, ``apb_pready`` goes low on a rising ``pclk`` edge
+within four edges and stays low while ``presetn`` is low. An access in
+progress may still complete before then, with a true response; otherwise it
+ends without a response. The reset itself changes no core register or
+stream. A write cut off this way may or may not have been performed, and is
+never performed more than once or after ``presetn`` rises. An access in the first ``pclk`` cycle after
 ``presetn`` rises completes normally.
 
 Test mode

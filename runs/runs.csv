@@ -80,3 +80,4 @@ release-11,2026-12-25,5d70fb7,sign-off --release,0.0245,0.0,0.0094,,0,13306,8078
 release-12,2026-12-25,5d70fb7,sign-off --release,0.0245,0.0,0.0094,,0,13306,80788,signoff-16's revision 3 layout (signoff/ulva_tka_eco2.toml) under the release bars: SIGNOFF PASS (29 passed); frozen 9 of 9; goals 15 of 15; record 29 of 29
 ci-16,2026-12-25,5d70fb7,make test,,,,,,,,.ci/run in a clean clone with an empty home and THREADS=4: 6 passed and 0 failed
 ci-16b,2026-12-25,279b79f,make test,,,,,,,,.ci/run in a clean clone with an empty home (THREADS 8): 6 passed and 0 failed
+ports-1,2026-12-26,b132109,simulation (RTL),,,,,,,,"revision 3 at the ports, KEYS_PER_CYCLE 4 and 8: first result beat 418 and 291 cycles after a group's last beat on an idle engine; APB access 5 pclk cycles, 6 set straight behind another, one more with a core reset; runs/ports-1.rst"

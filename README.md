@@ -226,9 +226,6 @@ Open:
 - Global route ends with 17 gcell edges above the capacity that it keeps
   for detailed routing, all with free tracks (GRT-9010); the detailed
   router leaves no violation.
-- A window load whose sketch rows arrive while a group is being ranked takes
-  up to 1,067 cycles, because the sketch macro's port is busy one cycle in
-  four. The bench's 1,056 is measured with the engine idle.
 - Power and IR figures rest on the macros' typical-only views and the
   specification's macro powers, so they are estimates.
 - The Liberty views leave out the clock-crossing exceptions, which the
