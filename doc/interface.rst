@@ -358,8 +358,8 @@ within four edges and stays low while ``presetn`` is low. An access in
 progress may still complete before then, with a true response; otherwise it
 ends without a response. The reset itself changes no core register or
 stream. A write cut off this way may or may not have been performed, and is
-never performed more than once or after ``presetn`` rises. An access in the first ``pclk`` cycle after
-``presetn`` rises completes normally.
+never performed more than once or after ``presetn`` rises. An access in the
+first ``pclk`` cycle after ``presetn`` rises completes normally.
 
 Test mode
 ---------

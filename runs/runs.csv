@@ -81,3 +81,4 @@ release-12,2026-12-25,5d70fb7,sign-off --release,0.0245,0.0,0.0094,,0,13306,8078
 ci-16,2026-12-25,5d70fb7,make test,,,,,,,,.ci/run in a clean clone with an empty home and THREADS=4: 6 passed and 0 failed
 ci-16b,2026-12-25,279b79f,make test,,,,,,,,.ci/run in a clean clone with an empty home (THREADS 8): 6 passed and 0 failed
 ports-1,2026-12-26,b132109,simulation (RTL),,,,,,,,"revision 3 at the ports, KEYS_PER_CYCLE 4 and 8: first result beat 418 and 291 cycles after a group's last beat on an idle engine; APB access 5 pclk cycles, 6 set straight behind another, one more with a core reset; runs/ports-1.rst"
+ci-17,2026-12-26,8e0dea1,make test,,,,,,,,.ci/run in a clean clone with an empty home (THREADS 8): 6 passed and 0 failed
