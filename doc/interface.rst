@@ -178,13 +178,14 @@ Registers
 The registers are reached over APB3 on ``pclk``. Each access crosses to the
 core clock and back, with ``apb_pready`` low until its last cycle. At the
 nominal clocks an access takes five ``pclk`` cycles, setup phase included,
-or six when its setup phase starts at the edge that ends the previous
-access, and one cycle more when a core reset meets it (run ``ports-1``). At
-any other ratio, with a ``pclk`` period P and a ``clk`` period C, an access
-ends within 8C + 9P of the start of its setup phase, allowing each
-synchronizer to resolve a cycle late. Addresses are byte addresses of
-32-bit words, and bits that the table does not name read 0 and ignore
-writes.
+or six when its setup phase starts at the edge that ends the previous access
+or at the first ``pclk`` edge after ``presetn`` rises. A core reset that
+meets an access can end it sooner or add one cycle to it (runs ``ports-1``
+and ``ports-2``). At any other ratio, with a ``pclk`` period P and a ``clk``
+period C, an access ends within 8C + 9P of the start of its setup phase,
+allowing each synchronizer to resolve a cycle late. Addresses are byte
+addresses of 32-bit words, and bits that the table does not name read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +201,7 @@ writes.
    * - 0x004
      - ``STATUS``
      - RO
-     - bits 3:0 group slots taken (one bit a slot); bit 4 KV banks hold a complete window (set by a load's 1,024th KV row, cleared by the next load's first); bit 5 sketch slot 0 and bit 6 sketch slot 1 complete (set by the slot's 32nd sketch row, cleared by the next row for that slot); bit 7 the estimator, sorter, gather scheduler, QK or PV holds work (groups that wait for their window and window loads do not set it, so to see that no group is left, read bits 3:0 as well)
+     - bits 3:0 group slots taken (one bit a slot); bit 4 KV banks hold a complete window (set by a load's 1,024th KV row, cleared by the next load's first); bit 5 sketch slot 0 and bit 6 sketch slot 1 complete (set by the slot's 32nd sketch row, cleared by the next row for that slot); bit 7 the estimator, sorter, gather scheduler, QK or PV holds work (a group that has been ranked and waits for its window's KV rows sets it, while a group that waits for the sketch rows and a window load do not, so to see that no group is left, read bits 3:0 as well)
    * - 0x008
      - ``EVENTS``
      - W1C
