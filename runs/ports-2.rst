@@ -313,8 +313,11 @@ Seeds 1 to 4 gave the same histograms except for a few counts in the
      - 242 to 244
      - 3, 5, 6 or 7
 
-So a core reset that meets an access ends it between three cycles and one
-cycle more than it would take otherwise. The interface now gives the six
+The few accesses straight behind another that completed in five cycles
+followed one that had ended with ``apb_pslverr``. A copy of the module that
+also prints the first access's length and response showed this for all six
+at seeds 2 to 4. So a core reset that meets an access ends it between three
+cycles and one cycle more than it would take otherwise. The interface now gives the six
 cycles after ``presetn`` rises and says that a core reset can end an access
 sooner or add one cycle to it. The 8C + 9P bound at other clock ratios is
 unchanged.

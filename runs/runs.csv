@@ -83,3 +83,4 @@ ci-16b,2026-12-25,279b79f,make test,,,,,,,,.ci/run in a clean clone with an empt
 ports-1,2026-12-26,b132109,simulation (RTL),,,,,,,,"revision 3 at the ports, KEYS_PER_CYCLE 4 and 8: first result beat 418 and 291 cycles after a group's last beat on an idle engine; APB access 5 pclk cycles, 6 set straight behind another, one more with a core reset; runs/ports-1.rst"
 ci-17,2026-12-26,8e0dea1,make test,,,,,,,,.ci/run in a clean clone with an empty home (THREADS 8): 6 passed and 0 failed
 ports-2,2026-12-26,1b209f6,simulation (RTL),,,,,,,,"revision 3 at the ports: STATUS 0xA3 with two ranked groups waiting for KV rows (KEYS_PER_CYCLE 4 and 8); APB access 6 pclk cycles with its setup phase at the first edge after presetn rises, 3 to 7 with a core reset; runs/ports-2.rst"
+ci-18,2026-12-26,7a19eb2,make test,,,,,,,,.ci/run in a clean clone with an empty home (THREADS 8): 6 passed and 0 failed

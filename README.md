@@ -37,7 +37,7 @@ configuration (27 passed) and for revision 3's (`signoff/ulva_tka_eco2.toml`,
 passing on both layouts. Under the release bars (`signoff run --release`,
 runs `release-11` and `release-12`) both gave SIGNOFF PASS (28 and 29 passed, each with the record
 check's 29 figures within their bounds). `make test` in a clean clone of
-8e0dea1 (run `ci-17`) ended with 6 passed and 0 failed; that commit changed documents and records only.
+7a19eb2 (run `ci-18`) ended with 6 passed and 0 failed; that commit changed documents and records only.
 Open: the project's own direct proof of revision 3's final netlist against
 the patched RTL (`make eco2-equivalence`) ended with no answer, so `make
 signoff` exits with an error; a chain of two complete proofs of the
